@@ -38,6 +38,24 @@ assign opcode = head_data[106:104];
 assign index = head_data[110:108];
 assign source = head_data[115:112];
 
+// packet fields for the reply
+// A packet stays at the head for at least four cycles before it executes, so
+// the reply is formed from copies taken a cycle earlier. That keeps the path
+// from the input register at the west end out of the reply select.
+reg  [2:0]  reply_opcode;
+reg  [2:0]  reply_index;
+reg  [3:0]  reply_source;
+reg  [31:0] reply_operand;
+reg  [15:0] reply_position;
+
+always @(posedge clk) begin
+    reply_opcode <= opcode;
+    reply_index <= index;
+    reply_source <= source;
+    reply_operand <= head_data[31:0];
+    reply_position <= head_data[103:88];
+end
+
 // configuration registers
 reg  [31:0] seed_reg;
 reg         cache_enable_reg;
@@ -186,7 +204,7 @@ reg [31:0] top_count;
 reg [31:0] count_value;
 
 always @* begin
-    case (index)
+    case (reply_index)
         3'd0: top_count = count_data_beats;
         3'd1: top_count = count_config_packets;
         3'd2: top_count = count_delivered;
@@ -199,10 +217,10 @@ always @* begin
 end
 
 always @* begin
-    if (source[3]) begin
-        count_value = (source[2:0] == 3'd0) ? top_count : 32'd0;
+    if (reply_source[3]) begin
+        count_value = (reply_source[2:0] == 3'd0) ? top_count : 32'd0;
     end else begin
-        count_value = bank_count[32 * source[2:0] +: 32];
+        count_value = bank_count[32 * reply_source[2:0] +: 32];
     end
 end
 
@@ -210,16 +228,16 @@ end
 reg [31:0] value;
 
 always @* begin
-    case (opcode)
-        OPCODE_SEED: value = head_data[31:0];
-        OPCODE_CACHE: value = {31'd0, head_data[0]};
+    case (reply_opcode)
+        OPCODE_SEED: value = reply_operand;
+        OPCODE_CACHE: value = {31'd0, reply_operand[0]};
         OPCODE_COUNTER: value = count_value;
         default: value = 32'd0;
     endcase
 end
 
 assign reply_value = value;
-assign reply_base = head_data[103:88];
+assign reply_base = reply_position;
 assign seed = seed_reg;
 assign cache_enable = cache_enable_reg;
 assign flush = flush_reg;
