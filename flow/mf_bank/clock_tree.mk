@@ -11,6 +11,13 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 
 # repair after the tree
+# Hold is repaired to 6 ps beyond the SDC's hold uncertainty of 8 ps and its
+# derates, the margin that flat timing needs: hold inside a block reads 4 to 6
+# ps worse there than in the block alone. With 16 ps, nearly every scan link
+# (QN straight to the next SI, about 12 ps of slack) took a buffer, 6,885 in
+# all (run 07), and the detailed route did not converge (run 09).
+export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 0
 # The flow's own repair would run before the port budgets follow the tree, so
 # it is skipped and done in the hook, after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -145,9 +145,8 @@ report_clock_min_period
 report_clock_latency
 
 # repair
-# Nearly every scan link (QN straight to the next SI) misses hold by the
-# 16 ps margin at the fast corner and takes one buffer. That is about 6,000
-# buffers, over the default limit of 20% of the instances (RSZ-0060).
+# The buffer limit is raised from the default 20% of the instances
+# (RSZ-0060), which a hold margin of 16 ps overran on the scan links.
 repair_design_helper
 repair_timing_helper -max_buffer_percent 40
 detailed_placement

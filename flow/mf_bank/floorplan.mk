@@ -28,10 +28,3 @@ export PDN_TCL = $(BANK_FLOW_DIR)/pdn.tcl
 
 # routing layers, M7 and above belong to the top
 export MAX_ROUTING_LAYER = M6
-
-# timing repair
-# Hold is repaired to 16 ps: 10 ps for the gap between the flow's estimate and
-# sign-off, and 6 ps more for flat timing, where hold inside the bank reads
-# worse than in the bank alone.
-export HOLD_SLACK_MARGIN = 16
-export SETUP_SLACK_MARGIN = 0
