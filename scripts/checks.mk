@@ -1,4 +1,4 @@
-.PHONY: four-state vt-share scan-shift-bank
+.PHONY: four-state vt-share scan-shift-bank flat-timing port-skew routed-m7 floorplan-levels scan-shift-top
 
 # control outputs never unknown after reset, in Icarus from power-up
 four-state:
@@ -17,3 +17,80 @@ SCAN_BANK_ODB ?= $(lastword $(wildcard $(addprefix $(BANK_RESULTS)/,4_cts.odb 5_
 
 scan-shift-bank:
 	FLOW_HOME=$(FLOW_HOME) SCAN_BANK_ODB=$(SCAN_BANK_ODB) scripts/scan_shift_sim.sh bank
+
+# flat timing of both levels in sta, one mode and corner a session
+CHECKS_DIR := $(BUILD)/checks
+TOP_RESULTS ?= $(TOP_DIR)/results/asap7/charcoal_mf/base
+FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_BANK_ODB ?= $(BANK_RESULTS)/6_final.odb
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(CHECKS_DIR)/parasitics/charcoal_mf.spef
+FLAT_BANK_SPEF ?= $(CHECKS_DIR)/parasitics/mf_bank.spef
+FLAT_PERIOD ?= 1219.5
+FLAT_CLOCK_TREE ?= 1
+FLAT_PARASITICS ?= spef
+FLAT_TIMEOUT ?= 3600
+
+$(CHECKS_DIR)/parasitics/charcoal_mf.spef: $(FLAT_TOP_ODB) scripts/flat_spef.tcl
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) SPEF_ODB=$< SPEF_FILE=$@ \
+	  openroad -exit -no_init -threads 1 scripts/flat_spef.tcl > $(@:.spef=.log) 2>&1 \
+	  || { tail -n 5 $(@:.spef=.log); rm -f $@; exit 1; }
+
+$(CHECKS_DIR)/parasitics/mf_bank.spef: $(FLAT_BANK_ODB) scripts/flat_spef.tcl
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) SPEF_ODB=$< SPEF_FILE=$@ \
+	  openroad -exit -no_init -threads 1 scripts/flat_spef.tcl > $(@:.spef=.log) 2>&1 \
+	  || { tail -n 5 $(@:.spef=.log); rm -f $@; exit 1; }
+
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
+    $(if $(filter none,$(FLAT_PARASITICS)),,$(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF))
+
+# $(1) script, $(2) modes, $(3) corners, $(4) line prefix
+FLAT_SESSIONS = mkdir -p $(CHECKS_DIR)/flat; status=0; \
+  for mode in $(2); do \
+    for corner in $(3); do \
+      log=$(CHECKS_DIR)/flat/$(basename $(notdir $(1)))_$${mode}_$$corner.log; \
+      FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/charcoal_mf_$$mode.sdc FLAT_PERIOD=$(FLAT_PERIOD) \
+        FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+        FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_PARASITICS=$(FLAT_PARASITICS) \
+        FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_LIBERTY_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+        timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads 1 -exit $(1) > $$log 2>&1 || status=1; \
+      grep -E '^($(4)|FLAT FAIL)' $$log | grep -v 'FLAT: Liberty'; \
+      tail -n 1 $$log | grep -qx PASS || { echo "FAIL $$mode $$corner, see $$log"; status=1; }; \
+    done; \
+  done; \
+  exit $$status
+
+flat-timing: $(FLAT_INPUTS)
+	@$(call FLAT_SESSIONS,scripts/flat_timing.tcl,func shift,slow fast,FLAT)
+
+# clock arrival at the registers on both sides of every bank port
+port-skew: $(FLAT_INPUTS)
+	@$(call FLAT_SESSIONS,scripts/port_skew.tcl,func,slow fast,PORT SKEW|FLAT:)
+
+# floorplan targets of both levels: the bank's utilization on its placed
+# database, channels and bands on the routed top, and no signal on M7 in a band
+FLOORPLAN_BANK_ODB ?= $(BANK_DIR)/placed.odb
+FLOORPLAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+
+routed-m7:
+	CHECK_ODB=$(FLOORPLAN_TOP_ODB) openroad -exit -no_init -threads 1 scripts/check_routed_m7.tcl | grep '^ROUTED M7'
+
+floorplan-levels:
+	@status=0; \
+	CHECK_ODB=$(FLOORPLAN_BANK_ODB) $(FLOORPLAN_CHECK) | grep '^FLOORPLAN' || status=1; \
+	CHECK_ODB=$(FLOORPLAN_TOP_ODB) openroad -exit -no_init -threads 1 scripts/check_top_floorplan.tcl \
+	  | grep '^TOP FLOORPLAN' || status=1; \
+	$(MAKE) --no-print-directory routed-m7 FLOORPLAN_TOP_ODB=$(FLOORPLAN_TOP_ODB) || status=1; \
+	exit $$status
+
+# shift through all twenty chains of the top, the bank chains through the bank netlist
+SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_TOP_BANK_ODB ?= $(BANK_RESULTS)/6_final.odb
+SCAN_TOP_ORDER ?= $(TOP_DIR)/scan_chains.txt
+
+scan-shift-top:
+	FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift SCAN_BANK_ODB=$(SCAN_TOP_BANK_ODB) \
+	  SCAN_TOP_ODB=$(SCAN_TOP_ODB) SCAN_TOP_ORDER=$(SCAN_TOP_ORDER) scripts/scan_shift_sim.sh top
