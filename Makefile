@@ -125,10 +125,7 @@ floorplan-check: $(BANK_STAMPS)/place.done
 	CHECK_ODB=$(BANK_DIR)/placed.odb $(FLOORPLAN_CHECK) | tee $(BANK_DIR)/check_floorplan.log
 
 # top level, whose configuration lives in flow/charcoal_mf
-TOP_DIR := $(BUILD)/charcoal_mf
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-    DESIGN_CONFIG=$(CURDIR)/flow/charcoal_mf/config.mk WORK_HOME=$(abspath $(TOP_DIR)) \
-    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
+include flow/charcoal_mf/top.mk
 
 # bank views for the top, one corner a session
 BANK_VIEW_STAGE ?= 3_place
@@ -140,12 +137,6 @@ bank-views: $(BANK_STAMPS)/place.done
 	done
 
 include flow/mf_bank/route.mk
-
-synth-top: bank-views
-	$(TOP_ORFS) synth
-
-place-top: synth-top
-	$(TOP_ORFS) floorplan place
 
 # bench and models
 bench:

@@ -1,0 +1,221 @@
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+
+set geometry [top_geometry]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc ::top_clock_buffer { block master name x y input output } {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+proc ::top_clock_net { block name } {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc ::top_register_mean { } {
+  set cells [concat [get_cells -filter "ref_name =~ SDFH*" *] [get_cells -filter "ref_name =~ DFFHQN*" *]]
+  set pins [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+proc ::top_bank_mean { block } {
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set name [string map {\\ ""} [$inst getName]]
+      set sum [expr { $sum + [get_property [get_pins $name/clk] arrival_max_rise] }]
+      incr count
+    }
+  }
+  return [expr { $sum / $count }]
+}
+
+# bank insertion delay
+# The slow view's clock-tree arc gives the latency from the bank's clk pin
+# to its registers, so a bank pin is clocked that much ahead of the top's
+# registers.
+set insertion ""
+foreach file $::env(SLOW_LIB_FILES) {
+  if { [string match *mf_bank_slow.lib $file] } {
+    set channel [open $file]
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} [read $channel] -> insertion
+    close $channel
+  }
+}
+if { $insertion eq "" } {
+  utl::error FLW 940 "no max_clock_tree_path arc in the slow bank view"
+}
+
+# trunk to the bank clock pins
+# An H-tree in the middle of the spine: a root above the clock mux, one
+# branch driver for the west pair of columns and one for the east pair, and
+# a leaf driver in each column between its two banks, whose clock pins face
+# each other across the spine.
+set core_clock [[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet]
+lassign [[$block findInst u_clock_mux.u_mux] getLocation] mux_x mux_y
+set middle [expr { round(([dict get $geometry spine_bottom] + [dict get $geometry spine_top]) / 2.0 * $dbu) }]
+set driver BUFx12f_ASAP7_75t_L
+
+set column_x {}
+for { set column 0 } { $column < 4 } { incr column } {
+  set north [[$block findInst u_bank_[expr { 2 * $column }]] findITerm clk]
+  set south [[$block findInst u_bank_[expr { 2 * $column + 1 }]] findITerm clk]
+  lappend column_x [expr { ([[$north getBBox] xMin] + [[$south getBBox] xMin]) / 2 }]
+}
+
+set trunk [top_clock_net $block bank_clock_trunk]
+set root [top_clock_buffer $block $driver bank_clock_root $mux_x [expr { $mux_y + 2 * 270 }] $core_clock $trunk]
+foreach side {west east} pair {{0 1} {2 3}} {
+  set branch [top_clock_net $block bank_clock_$side]
+  lassign $pair first second
+  set x [expr { ([lindex $column_x $first] + [lindex $column_x $second]) / 2 }]
+  top_clock_buffer $block $driver bank_clock_${side}_driver $x $middle $trunk $branch
+  foreach column $pair {
+    set leaf [top_clock_net $block bank_clock_column_$column]
+    top_clock_buffer $block $driver bank_clock_column_${column}_driver [lindex $column_x $column] $middle $branch $leaf
+    foreach bank [list [expr { 2 * $column }] [expr { 2 * $column + 1 }]] {
+      [[$block findInst u_bank_$bank] findITerm clk] connect $leaf
+    }
+  }
+}
+
+# balance
+# The registers' mean latency should equal the banks' pin latency plus
+# their insertion delay. Delay buffers go between the clock mux and the
+# later-needed side, one at a time, while each brings the two closer.
+proc ::top_delay { block name source loads } {
+  set delayed [top_clock_net $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  return [top_clock_buffer $block BUFx4_ASAP7_75t_L $name $x $y $source $delayed]
+}
+
+proc ::top_undo_delay { buffer } {
+  set source [[$buffer findITerm A] getNet]
+  set delayed [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$delayed getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbNet_destroy $delayed
+}
+
+proc ::top_clock_error { block insertion } {
+  estimate_parasitics -placement
+  return [expr { [top_bank_mean $block] + $insertion - [top_register_mean] }]
+}
+
+# test_mode is free in the flow SDC, and its arrival through the clock mux
+# would count as the latest arrival at every clock pin, so it is held at 0
+# while the tree is measured. The SDC read below frees it again.
+set_case_analysis 0 [get_ports test_mode]
+
+set bank_head [$root findITerm A]
+set error [top_clock_error $block $insertion]
+utl::info FLW 941 [format "Bank pins %.1f ps, insertion %.1f ps, registers %.1f ps: banks %.1f ps off before balancing." \
+  [top_bank_mean $block] $insertion [top_register_mean] $error]
+for { set step 0 } { $step < 12 } { incr step } {
+  if { $error > 0 } {
+    set loads {}
+    foreach iterm [$core_clock getITerms] {
+      if { [$iterm isInputSignal] && $iterm != $bank_head } {
+        lappend loads $iterm
+      }
+    }
+    set buffer [top_delay $block register_clock_delay_$step $core_clock $loads]
+  } else {
+    set buffer [top_delay $block bank_clock_delay_$step $core_clock [list $bank_head]]
+  }
+  set next [top_clock_error $block $insertion]
+  if { abs($next) >= abs($error) } {
+    top_undo_delay $buffer
+    set error [top_clock_error $block $insertion]
+    break
+  }
+  if { $error <= 0 } {
+    set bank_head [$buffer findITerm A]
+  }
+  set error $next
+}
+utl::info FLW 942 [format "Bank pins %.1f ps, insertion %.1f ps, registers %.1f ps: banks %.1f ps off after balancing." \
+  [top_bank_mean $block] $insertion [top_register_mean] $error]
+
+source $::env(TOP_FLOW_DIR)/scan_chains.tcl
+detailed_placement
+
+# constraints after the tree
+# Port budgets now count from the registers' mean clock arrival, which the
+# SDC measures once clock_tree_built is set.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+
+# clock gates whose enable arrives late
+# A clock gate is the root of its subtree, so its clock pin is among the
+# earliest, and an enable from the far side of the spine or from out_ready
+# with its 45% budget misses setup there. Each such gate gets delay buffers
+# ahead of its clock pin, one for every 20 ps missed and at most four, which
+# moves its registers later by as much. Hold repair below covers the paths
+# into them.
+set skewed 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  set slack [get_property [get_pins $name/ENA] slack_max]
+  if { $slack >= 0 } {
+    continue
+  }
+  set count [expr { min(4, int(ceil(-$slack / 20.0))) }]
+  for { set i 0 } { $i < $count } { incr i } {
+    set clock_pin [$inst findITerm CLK]
+    top_delay $block clock_gate_delay_${skewed}_$i [$clock_pin getNet] [list $clock_pin]
+  }
+  utl::info FLW 943 [format "%s enable misses setup by %.1f ps: %d delay buffers ahead of its clock." \
+    $name [expr { -$slack }] $count]
+  incr skewed
+}
+if { $skewed } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# repair
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,114 @@
+TOP_DIR := $(BUILD)/charcoal_mf
+TOP_FLOW := flow/charcoal_mf
+TOP_STAMPS := $(TOP_DIR)/stamps
+TOP_RESULTS := $(TOP_DIR)/results/asap7/charcoal_mf/base
+TOP_VIEWS := $(TOP_DIR)/bank_views
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk WORK_HOME=$(abspath $(TOP_DIR)) \
+    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
+TOP_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/route_config.mk WORK_HOME=$(abspath $(TOP_DIR)) \
+    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top \
+        timing-place-top timing-grt-top timing-final-top floorplan-check-top
+
+# stage stamps
+# The bank views are inputs of synthesis, so views of a newer bank redo the
+# top from there. They are written by bank-views, which is not a prerequisite
+# here: the top never rebuilds the bank.
+TOP_RTL = $(filter-out $(RTL_DIR)/mf_bank%.v $(RTL_DIR)/mf_sram.v, $(sort $(wildcard $(RTL_DIR)/*.v)))
+TOP_SDC = constraints/charcoal_mf_flow.sdc constraints/charcoal_mf_func.sdc constraints/charcoal_mf_shift.sdc
+TOP_VIEW_FILES = $(TOP_VIEWS)/mf_bank.lef $(TOP_VIEWS)/mf_bank_slow.lib $(TOP_VIEWS)/mf_bank_typical.lib \
+                 $(TOP_VIEWS)/mf_bank_fast.lib
+TOP_SETTINGS = echo "CLK_PERIOD_PS=$(CLK_PERIOD_PS) ASAP7_USE_VT=$(ASAP7_USE_VT) DONT_USE=$(BANK_DONT_USE)"
+
+$(TOP_STAMPS)/synth.hash: FORCE
+	$(call write_hash,$(TOP_SETTINGS); \
+	  sha256sum $(TOP_RTL) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_FLOW)/config.mk; $(TOOL_VERSIONS))
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
+	$(call run_stage,$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+$(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/synth.hash FORCE
+	$(call write_hash,cat $<; \
+	  sha256sum $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl \
+	    $(TOP_FLOW)/pdn.tcl $(BANK_FLOW)/scan_swap.tcl)
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.done
+	$(call run_stage,$(TOP_ORFS) do-floorplan)
+
+$(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.hash FORCE
+	$(call write_hash,cat $<; echo "PLACE_DENSITY=$(PLACE_DENSITY)"; \
+	  sha256sum $(TOP_FLOW)/columns.tcl $(TOP_FLOW)/release_columns.tcl $(BANK_FLOW)/supplies.tcl)
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done
+	$(call run_stage,$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  && cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/placed.odb)
+
+# scan chains, clock tree and repair
+$(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
+	$(call write_hash,cat $<; \
+	  sha256sum $(TOP_FLOW)/route_config.mk $(TOP_FLOW)/clock_tree.mk $(TOP_FLOW)/scan_chains.tcl \
+	    $(TOP_FLOW)/clock_tree_prepare.tcl $(TOP_FLOW)/clock_tree_repair.tcl $(BANK_FLOW)/clock_gates.tcl)
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
+	$(call run_stage,$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts)
+
+$(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.hash FORCE
+	$(call write_hash,cat $<; sha256sum $(TOP_FLOW)/routing.mk $(BANK_FLOW)/supplies.tcl)
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
+	$(call run_stage,$(TOP_ROUTE_ORFS) do-5_1_grt)
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
+	$(call run_stage,$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
+	$(call run_stage,$(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds)
+
+synth-top: $(TOP_STAMPS)/synth.done
+
+floorplan-top: $(TOP_STAMPS)/floorplan.done
+
+place-top: $(TOP_STAMPS)/place.done
+
+cts-top: $(TOP_STAMPS)/cts.done
+
+grt-top: $(TOP_STAMPS)/grt.done
+
+route-top: $(TOP_STAMPS)/route.done
+
+final-top: $(TOP_STAMPS)/final.done $(TOP_DIR)/routed.png
+
+# floorplan, pins, bands and channels of the placed top
+floorplan-check-top: $(TOP_STAMPS)/place.done
+	CHECK_ODB=$(TOP_DIR)/placed.odb openroad -exit -no_init -threads 1 scripts/check_top_floorplan.tcl \
+	  | tee $(TOP_DIR)/check_top_floorplan.log
+
+# slow-corner setup at both periods and fast-corner hold
+timing-place-top: $(TOP_STAMPS)/place.done
+	for period in 1219.5 1176.5; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=timing_$$period \
+	    CLK_PERIOD_PS=$$period TIMING_ODB=$(abspath $(TOP_RESULTS))/3_place.odb || exit 1; \
+	done
+
+# the same with a propagated clock, on global-route wires or extracted
+# parasitics, one corner a session
+TOP_ROUTE_TIMING = for check in slow:1219.5 slow:1176.5 fast:1219.5; do \
+    corner=$${check%%:*}; period=$${check\#*:}; \
+    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/route_timing.tcl CORNERS=$$corner \
+      RUN_LOG_NAME_STEM=timing_$(1)_$${corner}_$$period CLK_PERIOD_PS=$$period \
+      TIMING_ODB=$(abspath $(TOP_RESULTS))/$(1).odb || exit 1; \
+  done
+
+timing-grt-top: $(TOP_STAMPS)/grt.done
+	$(call TOP_ROUTE_TIMING,5_1_grt)
+
+timing-final-top: $(TOP_STAMPS)/final.done
+	$(call TOP_ROUTE_TIMING,6_final)
+
+# routed top picture
+$(TOP_DIR)/routed.png: $(TOP_STAMPS)/final.done $(BANK_FLOW)/routed_image.py
+	klayout -zz -rd gds_file=$(TOP_RESULTS)/6_final.gds -rd image_file=$@ -r $(BANK_FLOW)/routed_image.py
