@@ -321,6 +321,114 @@ if { $spread < 0.9 } {
   failure [format "outputs cover %.0f%% of the east edge, not the whole edge" [expr { 100 * $spread }]]
 }
 
+# scan chains, once stitched
+# Chains 16 to 19 run from their scan_in to their scan_out port through the
+# top's scan flops alone, hold every one of them, and differ in length by at
+# most one flop. Chains 0 to 15 pass through their bank, scan_in[2b+k] to
+# u_bank_b's scan_in[k] and its scan_out[k] back to scan_out[2b+k]. Buffers
+# and inverters on the way are looked through.
+proc chain_next { net } {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if { [string match {scan_out\[*\]} [$bterm getName]] } {
+      lappend sinks [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if { [[$inst getMaster] isBlock] } {
+      if { [string match {scan_in\[*\]} $pin] } {
+        lappend sinks [list block $inst $pin]
+      }
+    } elseif { [string match SDF* $master] } {
+      if { $pin eq "SI" } {
+        lappend sinks [list flop $inst]
+      }
+    } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        lappend sinks {*}[chain_next $output]
+      }
+    }
+  }
+  return $sinks
+}
+
+set scan_flops {}
+set stitched 0
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    lappend scan_flops $inst
+    if { [[$inst findITerm SI] getNet] ne "NULL" } {
+      incr stitched
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match *u_reset_sync* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
+    failure "synchronizer flop [$inst getName] is a scan flop"
+  }
+}
+if { $stitched == 0 } {
+  note "[llength $scan_flops] scan flops, chains not stitched yet"
+} else {
+  set lengths {}
+  set visited 0
+  for { set chain 16 } { $chain < 20 } { incr chain } {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while { 1 } {
+      set sinks [expr { $net eq "NULL" ? {} : [chain_next $net] }]
+      if { [llength $sinks] != 1 } {
+        failure "chain $chain reaches [llength $sinks] places after $length flops"
+        break
+      }
+      lassign [lindex $sinks 0] kind object
+      if { $kind eq "port" } {
+        if { $object ne "scan_out\[$chain\]" } {
+          failure "chain $chain ends at $object"
+        }
+        break
+      }
+      if { $kind eq "block" } {
+        failure "chain $chain enters [$object getName]"
+        break
+      }
+      incr length
+      set net [[$object findITerm QN] getNet]
+    }
+    lappend lengths $length
+    incr visited $length
+  }
+  note "top chains 16 to 19 hold [join $lengths {, }] flops"
+  if { $visited != [llength $scan_flops] } {
+    failure "chains 16 to 19 hold $visited of [llength $scan_flops] scan flops"
+  }
+  set sorted [lsort -integer $lengths]
+  if { [lindex $sorted end] - [lindex $sorted 0] > 1 } {
+    failure "top chains are not balanced: [join $lengths {, }] flops"
+  }
+  for { set chain 0 } { $chain < 16 } { incr chain } {
+    set bank_name u_bank_[expr { $chain / 2 }]
+    set index [expr { $chain % 2 }]
+    set sinks [chain_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    if { [llength $sinks] != 1 || [lindex $sinks 0 0] ne "block" || [[lindex $sinks 0 1] getName] ne $bank_name
+         || [lindex $sinks 0 2] ne "scan_in\[$index\]" } {
+      failure "scan_in\[$chain\] does not reach $bank_name/scan_in\[$index\] alone"
+    }
+    set out [[[$block findInst $bank_name] findITerm "scan_out\[$index\]"] getNet]
+    set sinks [expr { $out eq "NULL" ? {} : [chain_next $out] }]
+    if { [llength $sinks] != 1 || [lindex $sinks 0] ne [list port "scan_out\[$chain\]"] } {
+      failure "$bank_name/scan_out\[$index\] does not reach scan_out\[$chain\] alone"
+    }
+  }
+}
+
 if { $failures } {
   puts "TOP FLOORPLAN FAIL: $failures"
   exit 1
