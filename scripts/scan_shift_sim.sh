@@ -90,10 +90,12 @@ if [ $level = top ]; then
   table=$out/charcoal_mf/chains.txt
   run=$out/charcoal_mf
   parameters=(-P scan_shift_tb.TOP=1 -P scan_shift_tb.CHAINS=20)
+  time_limit=3600
 else
   table=$out/mf_bank/chains.txt
   run=$out/mf_bank
   parameters=(-P scan_shift_tb.TOP=0 -P scan_shift_tb.CHAINS=2)
+  time_limit=1800
 fi
 # a given netlist of the level in place of the written one, chains still
 # traced in the database
@@ -107,7 +109,7 @@ fi
 iverilog -g2005 -s scan_shift_tb "${parameters[@]}" -o "$run/scan_shift.vvp" "$root/scripts/scan_shift_tb.v" \
   "${netlists[@]}" "$out/cells.v" "$root/sim/fakeram_256x128.v" > "$run/build.log" 2>&1 \
   || { head -n 20 "$run/build.log"; fail "build failed"; }
-timeout 1800 vvp -n "$run/scan_shift.vvp" +table="$table" > "$run/scan_shift.log" 2>&1
+timeout $time_limit vvp -n "$run/scan_shift.vvp" +table="$table" > "$run/scan_shift.log" 2>&1
 status=$?
 grep -v 'finish called at' "$run/scan_shift.log" | tail -n 25
 [ $status -eq 124 ] && fail "simulation timed out"
