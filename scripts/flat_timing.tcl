@@ -36,19 +36,57 @@ if { [catch {
     }
   }
 
-  # slack by check
+  # port paths apart
+  # The SDC counts port budgets from the mean clock arrival at the registers,
+  # which flat takes over both levels, most of them inside the banks. Port
+  # paths are therefore shown and left to sign-off at the top, whose mean is
+  # that of the top's own registers. Every other path is judged.
+  group_path -name ports -from [all_inputs -no_clocks]
+  group_path -name ports -to [all_outputs]
+
+  # worst slack, total negative slack and failing endpoints of some groups
+  proc slack_figures { side groups } {
+    set worst ""
+    set failing [dict create]
+    foreach group $groups {
+      foreach path_end [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if { $worst eq "" || $slack < $worst } {
+          set worst $slack
+        }
+      }
+      foreach path_end [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 10000000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path_end slack]
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        if { $slack < 0 && (![dict exists $failing $endpoint] || $slack < [dict get $failing $endpoint]) } {
+          dict set failing $endpoint $slack
+        }
+      }
+    }
+    set total 0.0
+    foreach slack [dict values $failing] {
+      set total [expr { $total + $slack }]
+    }
+    return [list $worst $total [dict size $failing]]
+  }
+
+  set groups [lsearch -all -inline -not -regexp [sta::path_group_names] {^(ports|unconstrained)$}]
   set failures 0
   foreach check {setup hold} side {max min} {
-    set worst [sta::worst_slack -$side]
-    if { ![string is double -strict $worst] || abs($worst) > 1e6 } {
-      fail "no constrained $check path"
+    lassign [slack_figures $side $groups] worst total count
+    if { $worst eq "" } {
+      fail "no constrained $check path between registers"
     }
-    set total [sta::total_negative_slack -$side]
-    set count [sta::endpoint_violation_count $side]
     puts [format "FLAT: %s %s %s WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
       $mode $corner $check $worst $total $count]
     if { $worst < 0 } {
       incr failures
+    }
+    lassign [slack_figures $side ports] worst total count
+    if { $worst ne "" } {
+      puts [format "FLAT: %s %s %s at the top's ports, not judged: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
+        $mode $corner $check $worst $total $count]
     }
   }
 
