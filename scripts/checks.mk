@@ -32,15 +32,12 @@ FLAT_CLOCK_TREE ?= 1
 FLAT_PARASITICS ?= spef
 FLAT_TIMEOUT ?= 3600
 
-$(CHECKS_DIR)/parasitics/charcoal_mf.spef: $(FLAT_TOP_ODB) scripts/flat_spef.tcl
-	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) SPEF_ODB=$< SPEF_FILE=$@ \
-	  openroad -exit -no_init -threads 1 scripts/flat_spef.tcl > $(@:.spef=.log) 2>&1 \
-	  || { tail -n 5 $(@:.spef=.log); rm -f $@; exit 1; }
+$(CHECKS_DIR)/parasitics/charcoal_mf.spef: $(FLAT_TOP_ODB)
+$(CHECKS_DIR)/parasitics/mf_bank.spef: $(FLAT_BANK_ODB)
 
-$(CHECKS_DIR)/parasitics/mf_bank.spef: $(FLAT_BANK_ODB) scripts/flat_spef.tcl
+$(CHECKS_DIR)/parasitics/%.spef: scripts/flat_spef.tcl
 	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) SPEF_ODB=$< SPEF_FILE=$@ \
+	FLOW_HOME=$(FLOW_HOME) SPEF_ODB=$(filter %.odb,$^) SPEF_FILE=$@ \
 	  openroad -exit -no_init -threads 1 scripts/flat_spef.tcl > $(@:.spef=.log) 2>&1 \
 	  || { tail -n 5 $(@:.spef=.log); rm -f $@; exit 1; }
 

@@ -5,6 +5,8 @@ if { [catch {
   if { !$clock_tree } {
     fail "no clock tree, so no insertion delay"
   }
+
+  # arrivals through the built tree
   sta::worst_slack -max
 
   # late arrival of the rising clock edge at a register, in ps
