@@ -1,4 +1,4 @@
-# scan chains and sram clock pins before the tree, wire estimate for the tree
+# sram clock pins off the tree and its wire estimate; the chains follow the tree
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
 export PRE_CTS_TCL = $(BANK_FLOW_DIR)/clock_tree_prepare.tcl
 
@@ -13,9 +13,7 @@ export CTS_CLUSTER_DIAMETER = 25
 # repair after the tree
 # Hold is repaired to 6 ps beyond the SDC's hold uncertainty of 8 ps and its
 # derates, the margin that flat timing needs: hold inside a block reads 4 to 6
-# ps worse there than in the block alone. With 16 ps, nearly every scan link
-# (QN straight to the next SI, about 12 ps of slack) took a buffer, 6,885 in
-# all (run 07), and the detailed route did not converge (run 09).
+# ps worse there than in the block alone.
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 # The flow's own repair would run before the port budgets follow the tree, so

@@ -1,4 +1,3 @@
-source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
 
 # sram clock pins
@@ -13,6 +12,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
   }
 }
+
+# clock gate tree
+# The tree builder gives the clock gates a tree of their own, as it does
+# macros, with clusters up to 168 um across. One leaf then drove gates spread
+# over the bank through 43 ps of wire at the fast corner. Their clusters are
+# held to the registers' 25 um.
+set_cts_config -macro_clustering_max_diameter 25 -macro_clustering_size 4
 
 # clock wires
 # The tree is routed on M4 to M6, and mostly on M5. The platform's clock

@@ -1,7 +1,7 @@
 # sram clocks on the register tree
 # The ungated registers sit near the pins in the south, so their tree has no
 # leaf near the macros' clock pins at the north. Each macro gets a branch of
-# its own: a driver beside the nearest ungated leaf buffer, a wire to the
+# its own: a driver beside the nearest ungated leaf buffer, repeaters to the
 # macro, and a leaf buffer at the clock pin. The branch is fed from the level
 # of the tree above that leaf whose arrival at the pin comes nearest the
 # registers' mean latency at the slow corner.
@@ -95,21 +95,35 @@ foreach inst [$block getInsts] {
     set net [[$driver findITerm A] getNet]
   }
 
-  # branch: driver, wire, leaf buffer at the pin
+  # branch: driver, repeaters, leaf buffer at the pin
+  # One unbuffered wire of about 100 um read 162 ps at the fast corner once
+  # globally routed, against a few ps estimated, so the branch is repeated
+  # every 25 um or less.
   set name [lindex [split [$inst getName] .] 0]_clock
   set macro_box [$inst getBBox]
   set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
-  set x [expr { $pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? \
+  set leaf_x [expr { $pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? \
     [$macro_box xMin] - [$leaf_master getWidth] - 300 : [$macro_box xMax] + 300 }]
-  set branch [odb::dbNet_create $block ${name}_branch]
+  set leaf_y [expr { $pin_y - [$leaf_master getHeight] }]
   set leaf [odb::dbNet_create $block ${name}_leaf]
-  $branch setSigType CLOCK
   $leaf setSigType CLOCK
   $pin connect $leaf
-  new_buffer $block $leaf_master ${name}_leaf_buffer $x [expr { $pin_y - [$leaf_master getHeight] }] $branch $leaf
-  lassign [$nearest getLocation] x y
-  set driver [new_buffer $block [$db findMaster BUFx12f_ASAP7_75t_L] ${name}_branch_buffer $x $y \
+  lassign [$nearest getLocation] driver_x driver_y
+  set branch [odb::dbNet_create $block ${name}_branch]
+  $branch setSigType CLOCK
+  set driver [new_buffer $block [$db findMaster BUFx12f_ASAP7_75t_L] ${name}_branch_buffer $driver_x $driver_y \
     [lindex $levels 0] $branch]
+  set length [expr { abs($leaf_x - $driver_x) + abs($leaf_y - $driver_y) }]
+  set stages [expr { int(ceil($length / (25.0 * [$block getDbUnitsPerMicron]))) }]
+  for { set stage 1 } { $stage < $stages } { incr stage } {
+    set x [expr { $driver_x + ($leaf_x - $driver_x) * $stage / $stages }]
+    set y [expr { $driver_y + ($leaf_y - $driver_y) * $stage / $stages }]
+    set next [odb::dbNet_create $block ${name}_branch_$stage]
+    $next setSigType CLOCK
+    new_buffer $block $leaf_master ${name}_repeater_$stage $x $y $branch $next
+    set branch $next
+  }
+  new_buffer $block $leaf_master ${name}_leaf_buffer $leaf_x $leaf_y $branch $leaf
 
   set pin_name "[string map {\\ ""} [$inst getName]]/clk"
   set best ""
@@ -130,6 +144,7 @@ foreach inst [$block getInsts] {
   utl::info FLW 913 [format "%s fed from %s: %.1f ps at the slow corner, registers %.1f ps on average." \
     $pin_name [$best getName] $best_arrival $register_mean]
 }
+source [file join [file dirname [info script]] scan_chains.tcl]
 global_connect
 detailed_placement
 

@@ -24,8 +24,16 @@ $(BANK_STAMPS)/grt.done: $(BANK_STAMPS)/grt.hash $(BANK_STAMPS)/cts.done
 $(BANK_STAMPS)/route.done: $(BANK_STAMPS)/grt.done
 	$(call run_stage,$(BANK_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(BANK_STAMPS)/final.done: $(BANK_STAMPS)/route.done
-	$(call run_stage,$(BANK_ROUTE_ORFS) do-finish && $(BANK_ROUTE_ORFS) do-gds)
+# finishing
+# The kit's fakeram_256x128 has no layout, so the GDS holds it as an empty
+# cell and sign-off treats it as a black box.
+BANK_FINISH = GDS_ALLOW_EMPTY=fakeram_256x128
+
+$(BANK_STAMPS)/final.hash: $(BANK_STAMPS)/grt.hash FORCE
+	$(call write_hash,cat $<; echo "$(BANK_FINISH)")
+
+$(BANK_STAMPS)/final.done: $(BANK_STAMPS)/final.hash $(BANK_STAMPS)/route.done
+	$(call run_stage,$(BANK_ROUTE_ORFS) $(BANK_FINISH) do-finish && $(BANK_ROUTE_ORFS) $(BANK_FINISH) do-gds)
 
 cts-bank: $(BANK_STAMPS)/cts.done
 
