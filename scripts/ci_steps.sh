@@ -34,8 +34,8 @@ signoff_partial() {
 
 mkdir -p build/ci
 
-step "bench and mutants" signoff_partial build/ci/bench.log signoff/charcoal_mf.toml -j "$cores" \
-    --only lock,design,bench,mutants --out build/ci/signoff-bench
+step "bench, coverage and mutants" signoff_partial build/ci/bench.log signoff/charcoal_mf.toml -j "$cores" \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
 step "bank through global placement" make --no-print-directory ci-bank NUM_CORES="$cores"
 step "bank early sign-off" signoff_partial build/ci/early-bank.log signoff/mf_bank.toml -j "$cores" \
     --early build/mf_bank/results/asap7/mf_bank/base/3_3_place_gp.odb --out build/ci/early-bank
