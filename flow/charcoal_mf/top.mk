@@ -62,7 +62,11 @@ $(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.hash FORCE
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
 	$(call run_stage,$(TOP_ROUTE_ORFS) do-5_1_grt)
 
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
+# a route capped at a few passes for a first look must not stand for a full one
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.hash FORCE
+	$(call write_hash,cat $<; echo "DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)")
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	$(call run_stage,$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
