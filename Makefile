@@ -5,14 +5,18 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export TMPDIR := /tmp
 
-.PHONY: all ci synth-bank floorplan-bank place-bank ci-bank timing-bank floorplan-check \
-        early-bank bank-views synth-top place-top bench model FORCE
+.PHONY: all ci signoff synth-bank floorplan-bank place-bank ci-bank timing-bank floorplan-check \
+        early-bank bank-views bench model FORCE
 
 all: place-bank
 
 # the test command of the README; it prints 'N passed, N failed'
 ci:
 	NUM_CORES=$(NUM_CORES) bash scripts/ci_steps.sh
+
+# both levels to GDS, sign-off and the own checks; it prints 'N passed, N failed'
+signoff:
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff_steps.sh
 
 # stage stamps
 # A stage is redone when the hash of its inputs changes, not when their dates
