@@ -36,6 +36,12 @@ endef
 
 TOOL_VERSIONS = yosys -V; openroad -version; echo $(FLOW_HOME)
 
+# detailed routing
+# The router is held to its first pass at both levels, which leaves a
+# database with its violations. Full routes of the bank (runs 09 and 10) and
+# of the top (run 11) had not converged after their second pass.
+export DETAILED_ROUTE_END_ITERATION ?= 0
+
 # bank flow
 BANK_DIR := $(BUILD)/mf_bank
 BANK_STAMPS := $(BANK_DIR)/stamps

@@ -10,11 +10,11 @@ kind read the changed plan and found S1 to S4. Every finding was settled in
 *Charcoal-MF Specification* and *Charcoal-MF Interface*.
 
 The last column names the bench run (``+test=NAME``), the protocol model run by
-``make model``, or the flow run that covers each finding. The flow runs do not
-exist yet. The bank placement run and the top global route are the first runs
-of each level through placement and global routing, the floorplan check script
-runs in CI on every placed design, and the four-state simulation and the
-gate-level simulation in sign-off follow the first netlist.
+``make model``, or the flow run that covers each finding. The bank placement
+run is run 02 and the top global route run 04c in *Charcoal-MF Run Records*,
+and both levels reach a first detailed-route pass in runs 10 and 11. The
+floorplan check script runs in CI on every placed design, and the four-state
+simulation and the gate-level simulation in sign-off run on the netlists.
 
 .. list-table:: Findings
    :header-rows: 1

@@ -5,7 +5,7 @@ BANK_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/$(BANK_FLOW)/route_config.mk WORK_HOME=$(abspath $(BANK_DIR)) \
     RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: cts-bank grt-bank route-bank final-bank timing-grt-bank timing-final-bank bank-views-routed
+.PHONY: cts-bank grt-bank route-bank eco-bank final-bank timing-grt-bank timing-final-bank bank-views-routed
 
 $(BANK_STAMPS)/cts.hash: $(BANK_STAMPS)/global_place.hash FORCE
 	$(call write_hash,cat $<; \
@@ -21,18 +21,31 @@ $(BANK_STAMPS)/grt.hash: $(BANK_STAMPS)/cts.hash FORCE
 $(BANK_STAMPS)/grt.done: $(BANK_STAMPS)/grt.hash $(BANK_STAMPS)/cts.done
 	$(call run_stage,$(BANK_ROUTE_ORFS) do-5_1_grt)
 
-$(BANK_STAMPS)/route.done: $(BANK_STAMPS)/grt.done
+# a route capped at a few passes must not stand for a full one
+$(BANK_STAMPS)/route.hash: $(BANK_STAMPS)/grt.hash FORCE
+	$(call write_hash,cat $<; echo "DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)")
+
+$(BANK_STAMPS)/route.done: $(BANK_STAMPS)/route.hash $(BANK_STAMPS)/grt.done
 	$(call run_stage,$(BANK_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# timing eco on the routed database, which then stands in for it
+$(BANK_STAMPS)/eco.hash: $(BANK_STAMPS)/route.hash FORCE
+	$(call write_hash,cat $<; sha256sum $(BANK_FLOW)/eco.tcl)
+
+$(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/eco.hash $(BANK_STAMPS)/route.done
+	$(call run_stage,$(BANK_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=5_3_fillcell ECO_SDC=$(CURDIR)/constraints/mf_bank_flow.sdc \
+	  && cp $(BANK_RESULTS)/5_4_eco.odb $(BANK_RESULTS)/5_route.odb)
 
 # finishing
 # The kit's fakeram_256x128 has no layout, so the GDS holds it as an empty
 # cell and sign-off treats it as a black box.
 BANK_FINISH = GDS_ALLOW_EMPTY=fakeram_256x128
 
-$(BANK_STAMPS)/final.hash: $(BANK_STAMPS)/grt.hash FORCE
+$(BANK_STAMPS)/final.hash: $(BANK_STAMPS)/eco.hash FORCE
 	$(call write_hash,cat $<; echo "$(BANK_FINISH)")
 
-$(BANK_STAMPS)/final.done: $(BANK_STAMPS)/final.hash $(BANK_STAMPS)/route.done
+$(BANK_STAMPS)/final.done: $(BANK_STAMPS)/final.hash $(BANK_STAMPS)/eco.done
 	$(call run_stage,$(BANK_ROUTE_ORFS) $(BANK_FINISH) do-finish && $(BANK_ROUTE_ORFS) $(BANK_FINISH) do-gds)
 
 cts-bank: $(BANK_STAMPS)/cts.done
@@ -40,6 +53,8 @@ cts-bank: $(BANK_STAMPS)/cts.done
 grt-bank: $(BANK_STAMPS)/grt.done timing-grt-bank
 
 route-bank: $(BANK_STAMPS)/route.done
+
+eco-bank: $(BANK_STAMPS)/eco.done
 
 final-bank: $(BANK_STAMPS)/final.done $(BANK_DIR)/routed.png
 
