@@ -1,8 +1,11 @@
 # timing eco on the routed database
 # Setup and hold are repaired on extracted parasitics. Only the new and
 # resized cells move, and only the nets on their pins are routed again.
+# The database is read without its stage SDC: sourcing the SDC over one that
+# already refers its port delays to register clock pins crashed the timer.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_SOURCE).odb 5_1_grt.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
