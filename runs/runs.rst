@@ -142,3 +142,36 @@ ps, areas in um² of the core.
      - 0
      - 18,034 (second pass, 60%)
      - 8,398 (60%)
+   * - 10
+     - ``mf_bank``
+     - 1e4f08d, f405361
+     - chains by clock leaf, global route, first detailed-route pass, GDS
+     - -120.4 (routed; -26.9 at global route)
+     - -163.4 (routed; -69.9 at global route)
+     - -138,609 (routed)
+     - -48.7
+     - 0
+     - 35,163 router (first pass)
+     - 7,846 (56%)
+   * - 11
+     - ``charcoal_mf``
+     - 3991898, f405361
+     - scan, clock tree, global route, first detailed-route pass, GDS
+     - -13.3 (routed; -7.3 at global route)
+     - -56.3 (routed; -42.6 at global route)
+     - -4,798 (routed)
+     - -4.7
+     - 0
+     - 27,304 router (first pass)
+     - die 152,670
+   * - 12
+     - both
+     - see record
+     - whole sign-off runs and own checks on runs 10 and 11
+     - flat -120.7
+     -
+     -
+     - flat -55.2
+     -
+     - see record
+     -
