@@ -9,38 +9,49 @@ macros, with a hot-bucket cache and a writeback queue in flops. The design is
 built in ASAP7 with OpenROAD-flow-scripts in two levels: the top `charcoal_mf`
 and the bank partition `mf_bank`, hardened once and placed eight times.
 
-![The placed top: eight banks (grey) in two rows, the spine cells (blue) and the pins (red)](doc/images/charcoal_mf_placed.png)
+![The routed top: eight banks in two rows around the spine, with the outputs in the east strip](doc/images/charcoal_mf_routed.png)
 
-The design is not signed off. The trial netlist of both levels is placed. The
-bank has a clock tree and a global route, and its first detailed route did not
-converge (see Status).
+The design is not signed off. Both levels reach GDS with their detailed route
+held to the router's first pass, which leaves 28,393 router markers in the bank
+and about 27,000 in the top. The whole sign-off run of each level fails on the
+routing, the layout decks, timing and slew (see Status and `signoff/pending`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| peak rate, conflict-free beats | at least 8.0 positions per cycle | 8.000 | bench `test=peak`, commit 67cae02 |
-| workload rate | at least 4.0 positions per cycle | 4.643 | bench `test=workload`, commit 67cae02 |
-| latency, key to candidates | at most 12 cycles | 11 | bench `test=peak`, commit 67cae02 |
-| bank setup at SS, 1219.5 ps, placed | WNS at least 0 | +3.1 ps | run 02, commit 0e52b57 |
-| bank setup at SS, 1176.5 ps, placed | within 5% (-59 ps) at the trial netlist | -39.9 ps | run 02, commit 0e52b57 |
-| top setup at SS, 1219.5 ps, placed | WNS at least 0 | +1.4 ps | run 04c, commit 67cae02 |
-| top setup at SS, 1176.5 ps, placed | within 5% (-59 ps) at the trial netlist | -41.6 ps | run 04c, commit 67cae02 |
-| bank partition utilization | 53% at RTL freeze | 53.1% placed with scan | run 02 |
-| plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 04, top floorplan check |
-| M7 kept for the network-on-chip | one third of the tracks | 2,048 of 6,144 | run 04, top floorplan check |
-| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels | runs 02 and 04c |
-| bank cells | about 24,000 | 25,073 at synthesis (`HOT_DEPTH` 8) | run 01 |
-| top cells of its own | about 17,000 | 42,595 placed | run 04c |
+| peak rate, conflict-free beats | at least 8.0 positions per cycle | 8.000 | bench `test=peak`, commit 12637f6 |
+| workload rate | at least 4.0 positions per cycle | 4.643 | bench `test=workload`, commit 12637f6 |
+| latency, key to candidates | at most 12 cycles | 11 | bench `test=peak`, commit 12637f6 |
+| line and branch coverage | at least 90% | 100% and 100% (bank) | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | run 05 |
-| top global route | no overflow | 0 | run 04c |
-| bank routing | no DRC | 18,034 violations when stopped | run 09 |
-| static IR drop | 1.0% in a bank, 2.0% at the top | not run | |
-| setup and hold at both corners, routed | no violation | not run | |
-| sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN (23 checks wait for a routed database, listed in `signoff/pending`); top not run | commit 19c7eb1 |
+| bank setup at SS, 1219.5 ps | WNS at least 0 | +3.1 ps placed (run 02); -26.9 ps at global route; -120.4 ps on the first-pass route | run 10 |
+| bank hold at FF | no violation | -48.7 ps, 14 endpoints, first-pass route | run 10 |
+| top setup at SS, 1219.5 ps | WNS at least 0 | -7.3 ps at global route; -13.3 ps (4 endpoints) on the first-pass route | run 11 |
+| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -56.3 ps, 359 endpoints, first-pass route | run 11 |
+| top hold at FF | no violation | -4.7 ps, 7 endpoints | run 11 |
+| flat timing, both levels | no violation | setup -120.7 ps (SS), hold -55.2 ps (FF), func mode | run 12 |
+| bank partition utilization | 53% | 53.1% placed with scan | run 10 |
+| plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 11, top floorplan check |
+| M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 12 |
+| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels | run 12 |
+| bank cells | about 24,000 | 25,073 at synthesis | run 10 |
+| top cells of its own | about 17,000 | 40,878 at synthesis | run 11 |
+| static IR drop in a bank | at most 1.0% | 0.15% | run 12 |
+| bank power, workload at TT | | 13.2 mW (10.7 mW in the two SRAMs) | run 12 |
+| routing and layout decks | no violation | bank 28,393 router markers, 1,791 deck markers; top about 27,000 router markers | runs 10 to 12 |
+| scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 12 |
+| sign-off | SIGNOFF PASS at both levels | bank and top: see Status | run 12 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
-Each run is listed in `runs/runs.rst` with its record. The bank's placed picture is `doc/images/mf_bank_placed.png`.
+Each run is listed in `runs/runs.rst` with its record. The placed pictures of
+both levels and the routed bank are in `doc/images`.
+
+## RTL freeze
+
+The RTL is frozen at commit 12637f6. From there on an RTL change needs a reason
+from a report, a review or a failing test, and CI runs the coverage check with
+the bench and the mutants.
 
 ## Tools
 
@@ -48,7 +59,7 @@ The project needs these tools on PATH, with the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`:
 
 - `signoff`, the machine's sign-off command. Only its SIGNOFF PASS counts as signed off.
-- OpenROAD-flow-scripts, OpenROAD and Yosys (with `read_slang`)
+- OpenROAD-flow-scripts, OpenROAD (with `sta`) and Yosys (with `read_slang`)
 - Verilator 5 and Icarus Verilog
 - rumur, for the protocol models (`apt-get install rumur`)
 - Python 3
@@ -57,13 +68,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, the bank through global placement with its checks, and the early sign-off runs of both levels |
+| `make ci` | the test command: bench, coverage and mutants, the bank through global placement with its checks, the bank views, and the early sign-off runs of both levels |
+| `make signoff` | both levels from the RTL to GDS, the routed bank views, the whole sign-off run of each level and the own checks below; it prints `N passed, N failed` |
 | `make model` | the two Murphi protocol models, outside CI |
-| `make place-bank` | the bank through detailed placement |
-| `make place-top` | the top through detailed placement with the eight bank views |
+| `make final-bank`, `make final-top` | one level to its GDS and final netlist; the top reads the bank views in `build/charcoal_mf/bank_views` (`make bank-views-routed`) |
 | `make four-state` | the four-state Icarus simulation from power-up, in which no control output may be unknown after reset |
-| `make vt-share` | the share of cells by threshold flavour, failing above the SLVT bound |
-| `make scan-shift-bank` | a shift simulation through both scan chains of the bank's netlist |
+| `make vt-share VT_ODB=...` | the share of cells by threshold flavour, failing above the SLVT bound |
+| `make scan-shift-bank`, `make scan-shift-top` | a shift simulation through every scan chain of the final netlists |
+| `make flat-timing`, `make port-skew` | both levels flat in `sta` with each bank copy on its own parasitics, both modes, SS and FF; the clock arrival at the registers on both sides of every bank port |
+| `make floorplan-levels` | the bank's utilization, the top's channels and M7 bands, and no signal wire on M7 inside a band |
+
+Detailed routing is held to the router's first pass (`DETAILED_ROUTE_END_ITERATION`
+in the Makefile), and the route stamps record it.
 
 `build/` holds every result. It may be a link to a cache folder, and a stage is
 redone when the content of its inputs changes.
@@ -86,19 +102,30 @@ redone when the content of its inputs changes.
 ## Status
 
 Closed: specification, interface and design review, the two protocol models,
-the reference model, the RTL of both levels, the testbench with eleven runs and
-its mutant check, constraints of both levels and both modes, both levels through
-placement within 5% of the ECO period, the four-state simulation, the SLVT share
-check and the bank's scan shift simulation.
+the reference model, the RTL of both levels (frozen), the testbench with eleven
+runs, coverage and the mutant check, constraints of both levels and both modes,
+scan chains of both levels stitched a clock leaf at a time, clock trees of both
+levels, both levels through a first detailed-route pass to GDS, the routed bank
+views, and the own checks (four-state simulation, SLVT share, scan shift of all
+chains, flat timing, port skew, floorplans and the M7 bands).
 
 Open:
 
-- The bank's detailed route did not converge (18,034 violations after 45
-  minutes). About 7,500 hold buffers on the scan links and a placement packed
-  into the middle of the bank are the suspected causes (run 09).
-- The top has no clock tree, scan stitching of its own four chains, or detailed route. Its worst path at 1176.5 ps is the configuration reply, which crosses the die in one cycle (run 04c).
-- No level has a GDS or views from a routed database. The bank's whole sign-off run is OPEN: lock, size, design, bench, coverage and mutants pass, and every check that needs the routed files is listed in `signoff/pending`. The top has no sign-off run.
-- Flat timing across the hierarchy, RTL freeze and the timing ECO.
+- Detailed routing does not converge at either level. The first pass leaves
+  28,393 markers in the bank and about 27,000 in the top, mostly M2 end-of-line
+  keep-out, then M3 and M4 spacing and shorts, and in the bank 1,716 cut-spacing
+  markers between signal vias and the supply grid's M2 to M5 via stacks (runs
+  10 and 11). The top is a third full, so density alone does not explain it.
+- Timing on the first-pass routes: the bank misses setup by 120 ps and hold by
+  49 ps, the top by 13 ps and 5 ps. The top's tree was balanced to the views of
+  the bank after its clock tree; on the routed bank its registers at the bank
+  ports sit 67 to 101 ps ahead of the banks' (`make port-skew`), and flat
+  timing fails hold by 55 ps at FF. The top waits for the routed bank views.
+- The bank's timing ECO stage is scripted but stopped on its first run
+  (RSZ-0074 in repair_timing); it waits for a converged route.
+- The whole sign-off run of each level fails; every failing item stands in
+  `signoff/pending` with its figure. `make signoff` has not been run end to end,
+  and its wall time is not known.
 - The hash takes a key's bank bits almost only from its three low bytes, so the
   fourth byte moves a key among one or two banks at most. The rates are met, but
   the banks spread less evenly than a stronger mix would give.
