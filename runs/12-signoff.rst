@@ -115,3 +115,10 @@ The failing items went into the pending list with their figures, and the
 checks that could not run were run again with ``--only`` (below). The layout
 checks were not run again, so the top's verdict with the new list is read from
 their items, not from a whole run.
+
+Run again with ``--only structure,power,ir,levels,slack,clocks,electrical``
+after the list was written (7 min): structure and power (the bank counted at
+13.23 mW each) pass, slack, clocks, electrical and levels are open, and IR drop
+fails at 7.19% on VDD and 7.46% on VSS against 2%, worst at clock buffers in
+the spine. That miss has since been listed too. The top's supply pins and grid
+have not been analysed for drop.

@@ -13,8 +13,9 @@ and the bank partition `mf_bank`, hardened once and placed eight times.
 
 The design is not signed off. Both levels reach GDS with their detailed route
 held to the router's first pass, which leaves 28,393 router markers in the bank
-and about 27,000 in the top. The whole sign-off run of each level fails on the
-routing, the layout decks, timing and slew (see Status and `signoff/pending`).
+and 19,983 in the top. The bank's whole sign-off run is OPEN and the top's
+FAIL, on the routing, the layout decks, timing, slew and the top's IR drop
+(see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -39,9 +40,10 @@ routing, the layout decks, timing and slew (see Status and `signoff/pending`).
 | top cells of its own | about 17,000 | 40,878 at synthesis | run 11 |
 | static IR drop in a bank | at most 1.0% | 0.15% | run 12 |
 | bank power, workload at TT | | 13.2 mW (10.7 mW in the two SRAMs) | run 12 |
-| routing and layout decks | no violation | bank 28,393 router markers, 1,791 deck markers; top about 27,000 router markers | runs 10 to 12 |
+| routing and layout decks | no violation | bank 28,393 router markers, 1,791 deck markers; top 19,983 and 4,173 | run 12 |
+| static IR drop at the top | at most 2.0% | 7.2% on VDD, 7.5% on VSS | run 12 |
 | scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 12 |
-| sign-off | SIGNOFF PASS at both levels | bank and top: see Status | run 12 |
+| sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN (22 checks pass); top SIGNOFF FAIL on its whole run (19 checks pass), its failing items since listed as pending | run 12 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed pictures of
@@ -112,7 +114,7 @@ chains, flat timing, port skew, floorplans and the M7 bands).
 Open:
 
 - Detailed routing does not converge at either level. The first pass leaves
-  28,393 markers in the bank and about 27,000 in the top, mostly M2 end-of-line
+  28,393 markers in the bank and 19,983 in the top, mostly M2 end-of-line
   keep-out, then M3 and M4 spacing and shorts, and in the bank 1,716 cut-spacing
   markers between signal vias and the supply grid's M2 to M5 via stacks (runs
   10 and 11). The top is a third full, so density alone does not explain it.
@@ -123,9 +125,12 @@ Open:
   timing fails hold by 55 ps at FF. The top waits for the routed bank views.
 - The bank's timing ECO stage is scripted but stopped on its first run
   (RSZ-0074 in repair_timing); it waits for a converged route.
-- The whole sign-off run of each level fails; every failing item stands in
-  `signoff/pending` with its figure. `make signoff` has not been run end to end,
-  and its wall time is not known.
+- The bank's whole sign-off run is OPEN, with routing, the decks, LVS shorts,
+  slack and slew pending. The top's whole run failed; its failing items have
+  since been listed in `signoff/pending`, and the checks that could not run
+  then (power, IR, levels) were run again alone. The top's IR drop of 7.2% and
+  7.5% against 2% has not been analysed. `make signoff` has not been run end
+  to end, and its wall time is not known.
 - The hash takes a key's bank bits almost only from its three low bytes, so the
   fourth byte moves a key among one or two banks at most. The rates are met, but
   the banks spread less evenly than a stronger mix would give.
