@@ -28,8 +28,17 @@ puts $channel [join $kept "\n"]
 close $channel
 read_sdc $sdc_file
 
+# parasitics
+# A routed bank is timed on its extracted wires. Estimated from placement, the
+# routed bank's view gave 197 ps of clock insertion at SS against 307 ps in
+# sign-off, and a top balanced to it clocked the bank ports 67 to 101 ps early.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 if { [regexp {^[4-6]_} $::env(ABSTRACT_SOURCE)] } {
   set_propagated_clock [all_clocks]
 }
