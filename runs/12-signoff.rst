@@ -122,3 +122,14 @@ after the list was written (7 min): structure and power (the bank counted at
 fails at 7.19% on VDD and 7.46% on VSS against 2%, worst at clock buffers in
 the spine. That miss has since been listed too. The top's supply pins and grid
 have not been analysed for drop.
+
+Views of the routed bank
+------------------------
+
+``make bank-views-routed`` first wrote the views with wires estimated from
+placement, as for the placed bank, and gave 197.2 ps of clock insertion at SS,
+the same as after the tree. Sign-off measures a mean of 307 ps on the routed
+bank, which explains the 67 to 101 ps by which the top's port registers lead
+the banks'. Written on the extracted parasitics (4c5b32e), the views give
+368.3 ps at SS and 264.1 ps at FF on the longest clock path. The top has not
+been rebuilt on them.

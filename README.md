@@ -122,7 +122,9 @@ Open:
   49 ps, the top by 13 ps and 5 ps. The top's tree was balanced to the views of
   the bank after its clock tree; on the routed bank its registers at the bank
   ports sit 67 to 101 ps ahead of the banks' (`make port-skew`), and flat
-  timing fails hold by 55 ps at FF. The top waits for the routed bank views.
+  timing fails hold by 55 ps at FF. The routed bank views, now written on the
+  extracted wires, give 368 ps of insertion at SS against 199 ps before; the
+  top has not been rebuilt on them.
 - The bank's timing ECO stage is scripted but stopped on its first run
   (RSZ-0074 in repair_timing); it waits for a converged route.
 - The bank's whole sign-off run is OPEN, with routing, the decks, LVS shorts,
