@@ -24,7 +24,7 @@ FAIL, on the routing, the layout decks, timing, slew and the top's IR drop
 | peak rate, conflict-free beats | at least 8.0 positions per cycle | 8.000 | bench `test=peak`, commit 12637f6 |
 | workload rate | at least 4.0 positions per cycle | 4.643 | bench `test=workload`, commit 12637f6 |
 | latency, key to candidates | at most 12 cycles | 11 | bench `test=peak`, commit 12637f6 |
-| line and branch coverage | at least 90% | 100% and 100% (bank) | run 12 |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | run 05 |
 | bank setup at SS, 1219.5 ps | WNS at least 0 | +3.1 ps placed (run 02); -26.9 ps at global route; -120.4 ps on the first-pass route | run 10 |
 | bank hold at FF | no violation | -48.7 ps, 14 endpoints, first-pass route | run 10 |
