@@ -7,10 +7,10 @@ mf_bank,core_area_um2,14061
 mf_bank,die_area_um2,14331.1
 mf_bank,excepted_endpoints,0
 mf_bank,exceptions,2
-mf_bank,hold_slack_ns,-0.007524
+mf_bank,hold_slack_ns,-0.001196
 mf_bank,period_ns,1.2195
-mf_bank,power_mw,13.1811
-mf_bank,setup_slack_ns,4.6e-05
+mf_bank,power_mw,13.1799
+mf_bank,setup_slack_ns,2.9e-05
 mf_bank,synth_cells,25073
 mf_bank,timed_endpoints,26370
 mf_bank,wire_length_um,376036

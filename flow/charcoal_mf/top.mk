@@ -12,7 +12,7 @@ TOP_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     BANK_VIEW_DIR=$(abspath $(TOP_VIEWS)) BANK_GDS=$(abspath $(BANK_RESULTS))/6_final.gds \
     NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top \
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top \
         timing-place-top timing-grt-top timing-final-top floorplan-check-top
 
 # stage stamps
@@ -71,7 +71,21 @@ $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.hash FORCE
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	$(call run_stage,$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
+# timing ECO on the routed database, the bank's three sessions with the
+# top's flow SDC; a route held to a few passes goes to the stream without it
+TOP_ECO = $(call ECO_SESSIONS,$(TOP_ROUTE_ORFS),$(TOP_RESULTS),constraints/charcoal_mf_flow.sdc)
+
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash FORCE
+	$(call write_hash,cat $<; sha256sum $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/eco_parasitics.tcl $(BANK_FLOW)/eco_apply.tcl)
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
+	$(call run_stage,$(if $(DETAILED_ROUTE_END_ITERATION),$(BANK_ECO_SKIP),$(TOP_ECO)))
+
+# The stream merges the bank's GDS, so a bank changed by its ECO redoes it.
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/eco.hash FORCE
+	$(call write_hash,cat $<; sha256sum $(BANK_RESULTS)/6_final.gds 2>/dev/null || echo "no bank GDS")
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done
 	$(call run_stage,$(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds)
 
 synth-top: $(TOP_STAMPS)/synth.done
@@ -85,6 +99,8 @@ cts-top: $(TOP_STAMPS)/cts.done
 grt-top: $(TOP_STAMPS)/grt.done
 
 route-top: $(TOP_STAMPS)/route.done
+
+eco-top: $(TOP_STAMPS)/eco.done
 
 final-top: $(TOP_STAMPS)/final.done $(TOP_DIR)/routed.png
 

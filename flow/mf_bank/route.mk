@@ -31,13 +31,16 @@ $(BANK_STAMPS)/route.done: $(BANK_STAMPS)/route.hash $(BANK_STAMPS)/grt.done
 # timing eco on the routed database, which then stands in for it
 # A route held to its first pass still has its violations, and the ECO waits
 # for one that has converged.
-BANK_ECO = $(BANK_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco_parasitics.tcl \
+# The three sessions serve both levels: $(1) is the level's ORFS call, $(2)
+# its results folder and $(3) its flow SDC.
+ECO_SESSIONS = $(1) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco_parasitics.tcl \
     RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_SOURCE=5_3_fillcell \
-    && $(BANK_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-    ECO_SOURCE=5_3_fillcell ECO_SDC=$(CURDIR)/constraints/mf_bank_flow.sdc \
-    && $(BANK_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply \
+    && $(1) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+    ECO_SOURCE=5_3_fillcell ECO_SDC=$(CURDIR)/$(3) \
+    && $(1) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply \
     ECO_SOURCE=5_3_fillcell \
-    && cp $(BANK_RESULTS)/5_4_eco.odb $(BANK_RESULTS)/5_route.odb
+    && cp $(2)/5_4_eco.odb $(2)/5_route.odb
+BANK_ECO = $(call ECO_SESSIONS,$(BANK_ROUTE_ORFS),$(BANK_RESULTS),constraints/mf_bank_flow.sdc)
 BANK_ECO_SKIP = echo "ECO left out: the route is held to pass $(DETAILED_ROUTE_END_ITERATION)"
 
 $(BANK_STAMPS)/eco.hash: $(BANK_STAMPS)/route.hash FORCE
