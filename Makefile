@@ -15,8 +15,9 @@ ci:
 	NUM_CORES=$(NUM_CORES) bash scripts/ci_steps.sh
 
 # both levels to GDS, sign-off and the own checks; it prints 'N passed, N failed'
+# SIGNOFF_ARGS=--record writes both sign-off runs into runs/signoff.csv
 signoff:
-	NUM_CORES=$(NUM_CORES) bash scripts/signoff_steps.sh
+	NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff_steps.sh
 
 # stage stamps
 # A stage is redone when the hash of its inputs changes, not when their dates

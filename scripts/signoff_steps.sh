@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores="${NUM_CORES:-8}"
+# further options of both sign-off runs, such as --record for a release run
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 source scripts/steps.sh
 bank=build/mf_bank/results/asap7/mf_bank/base
 top=build/charcoal_mf/results/asap7/charcoal_mf/base
@@ -13,9 +15,9 @@ step "bank to GDS" make --no-print-directory final-bank NUM_CORES="$cores"
 step "routed bank views" make --no-print-directory bank-views-routed NUM_CORES="$cores"
 step "top to GDS" make --no-print-directory final-top NUM_CORES="$cores"
 step "bank sign-off" signoff_verdict build/signoff-logs/mf_bank.log PASS signoff/mf_bank.toml -j "$cores" \
-    --out build/signoff/mf_bank
+    --out build/signoff/mf_bank "${signoff_args[@]}"
 step "top sign-off" signoff_verdict build/signoff-logs/charcoal_mf.log PASS signoff/charcoal_mf.toml -j "$cores" \
-    --out build/signoff/charcoal_mf
+    --out build/signoff/charcoal_mf "${signoff_args[@]}"
 
 step "four-state simulation" make --no-print-directory four-state
 step "bank SLVT share" make --no-print-directory vt-share VT_ODB="$bank/6_final.odb"
