@@ -197,3 +197,25 @@ ps, areas in um² of the core.
      - 0
      - 24,054 router (first pass)
      - die 152,670
+   * - 14
+     - ``mf_bank``
+     - 267a98f
+     - hold and slew swaps in the ECO, GDS, whole sign-off
+     - +0.03 (sign-off)
+     -
+     -
+     - -1.2
+     - 0
+     - 0 router, 0 deck, 0 LVS
+     - 7,750 (55%)
+   * - 14
+     - ``charcoal_mf``
+     - 267a98f
+     - rebuilt on the bank's views after its ECO; stopped by a machine restart in the router's third pass
+     - +1.97 (global route, views before the ECO)
+     -
+     -
+     - +6.0 (global route)
+     - 0
+     - 4,408 router (second pass)
+     - die 152,670

@@ -27,8 +27,8 @@ written (see Status and `signoff/pending`).
 | latency, key to candidates | at most 12 cycles | 11 | bench `test=peak`, commit 12637f6 |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | run 05 |
-| bank setup at SS, 1219.5 ps | WNS at least 0 | +0.05 ps at sign-off, after 213 RVT-to-LVT swaps; -101.5 ps on the converged route before them | run 13 |
-| bank hold at FF | no violation | -7.5 ps, 5 endpoints | run 13 |
+| bank setup at SS, 1219.5 ps | WNS at least 0 | +0.03 ps at sign-off, after the ECO's 252 swaps; -101.5 ps on the converged route before them | run 14 |
+| bank hold at FF | no violation | -1.2 ps, 1 endpoint (-7.5 ps on 5 before the ECO's hold swaps) | run 14 |
 | top setup at SS, 1219.5 ps | WNS at least 0 | -7.3 ps at global route; -13.3 ps (4 endpoints) on the first-pass route | run 11 |
 | top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -56.3 ps, 359 endpoints, first-pass route | run 11 |
 | top hold at FF | no violation | -4.7 ps, 7 endpoints | run 11 |
@@ -85,9 +85,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`:
 
 Detailed routing runs to convergence. `DETAILED_ROUTE_END_ITERATION=N` on the
 command line holds it to N passes for a quick look, and the route stamps record
-it, so that such a route never stands in for a full one. The bank's timing ECO
-(`make eco-bank`, part of `make final-bank`) swaps RVT cells for their LVT twins
-on the routed database, which moves no cell and keeps every wire.
+it, so that such a route never stands in for a full one. The timing ECO of
+each level (`make eco-bank`, part of `make final-bank`, and `make eco-top`)
+swaps cells for their twins of another threshold voltage on the routed
+database, which moves no cell and keeps every wire: RVT to LVT for setup and
+for slew, LVT to RVT on short paths for hold.
 
 `build/` holds every result. It may be a link to a cache folder, and a stage is
 redone when the content of its inputs changes.
