@@ -73,10 +73,17 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 
 # timing ECO on the routed database, the bank's three sessions with the
 # top's flow SDC; a route held to a few passes goes to the stream without it
-TOP_ECO = $(call ECO_SESSIONS,$(TOP_ROUTE_ORFS),$(TOP_RESULTS),constraints/charcoal_mf_flow.sdc)
+# Its hold swaps mend misses only. Hold repair at the tree and at global
+# route works to the flow's 6 ps margin (4,648 hold buffers in run 14), so a
+# routed top can have many endpoints a little under it, and each candidate
+# swap costs several timing queries. The bank keeps its 6 ps, the margin
+# that flat timing needs inside a block.
+TOP_ECO_HOLD_MARGIN = 0
+TOP_ECO = $(call ECO_SESSIONS,$(TOP_ROUTE_ORFS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN),$(TOP_RESULTS),constraints/charcoal_mf_flow.sdc)
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash FORCE
-	$(call write_hash,cat $<; sha256sum $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/eco_parasitics.tcl $(BANK_FLOW)/eco_apply.tcl)
+	$(call write_hash,cat $<; echo "TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)"; \
+	  sha256sum $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/eco_parasitics.tcl $(BANK_FLOW)/eco_apply.tcl)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	$(call run_stage,$(if $(DETAILED_ROUTE_END_ITERATION),$(BANK_ECO_SKIP),$(TOP_ECO)))
