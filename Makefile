@@ -138,23 +138,12 @@ floorplan-check: $(BANK_STAMPS)/place.done
 include flow/charcoal_mf/top.mk
 
 # bank views for the top, one corner a session
-# The top is implemented, from synthesis to detailed routing, on the views in
-# $(TOP_EARLY_VIEWS), and closed by its ECO, finished and signed off on those
-# in $(TOP_VIEWS). bank-views writes the placed bank's views into both, which
-# serves CI; bank-views-early writes the globally routed bank's views for the
-# top's implementation, so that the top can start while the bank is in
-# detailed routing; bank-views-routed writes the routed bank's for the rest.
 BANK_VIEW_STAGE ?= 3_place
-BANK_VIEW_OUT ?= $(TOP_EARLY_VIEWS) $(TOP_VIEWS)
-BANK_VIEW_FIRST = $(abspath $(firstword $(BANK_VIEW_OUT)))
 bank-views: $(BANK_STAMPS)/place.done
 	for corner in slow typical fast; do \
 	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/charcoal_mf/bank_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner ABSTRACT_SOURCE=$(BANK_VIEW_STAGE) BANK_VIEW_SDC=$(CURDIR)/constraints/mf_bank_func.sdc \
-	    BANK_VIEW_DIR=$(BANK_VIEW_FIRST) || exit 1; \
-	done
-	for dir in $(wordlist 2,$(words $(BANK_VIEW_OUT)),$(BANK_VIEW_OUT)); do \
-	  mkdir -p $$dir && cp $(BANK_VIEW_FIRST)/mf_bank* $$dir/ || exit 1; \
+	    BANK_VIEW_DIR=$(abspath $(TOP_DIR))/bank_views || exit 1; \
 	done
 
 include flow/mf_bank/route.mk

@@ -12,8 +12,7 @@ top=build/charcoal_mf/results/asap7/charcoal_mf/base
 mkdir -p build/signoff-logs
 
 step "bank to GDS" make --no-print-directory final-bank NUM_CORES="$cores"
-step "bank views, globally routed and routed" make --no-print-directory bank-views-early bank-views-routed \
-    NUM_CORES="$cores"
+step "routed bank views" make --no-print-directory bank-views-routed NUM_CORES="$cores"
 step "top to GDS" make --no-print-directory final-top NUM_CORES="$cores"
 step "bank sign-off" signoff_verdict build/signoff-logs/mf_bank.log PASS signoff/mf_bank.toml -j "$cores" \
     --out build/signoff/mf_bank "${signoff_args[@]}"

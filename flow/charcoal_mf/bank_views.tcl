@@ -53,3 +53,38 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner -library_name mf_bank_$corner $view_dir/mf_bank_$corner.lib
 write_abstract_lef -bloat_occupied_layers $view_dir/mf_bank.lef
+
+# obstructions over the whole outline
+# -bloat_occupied_layers blocks a box around the bank's shapes, which changes
+# from stage to stage: for the globally routed bank it began 0.54 um from the
+# west edge, for the routed bank 0.229 um, and the top could route through
+# the strip between (run 15). Each layer that the abstract blocks is
+# therefore blocked over the whole outline, whatever stage the views come
+# from.
+set channel [open $view_dir/mf_bank.lef r]
+set lef [read $channel]
+close $channel
+if { ![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $lef -> width height] } {
+  utl::error FLW 950 "bank views: no SIZE in the abstract"
+}
+set lines {}
+set in_obs 0
+set blocked 0
+foreach line [split $lef "\n"] {
+  if { [regexp {^\s*OBS\s*$} $line] } {
+    set in_obs 1
+  } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+    set in_obs 0
+  } elseif { $in_obs && [regexp {^(\s*)RECT\s} $line -> indent] } {
+    set line "${indent}RECT 0 0 $width $height ;"
+    incr blocked
+  }
+  lappend lines $line
+}
+if { $blocked == 0 } {
+  utl::error FLW 951 "bank views: the abstract has no obstruction"
+}
+set channel [open $view_dir/mf_bank.lef w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+utl::info FLW 952 "bank views: $blocked obstructions set to the outline, $width by $height um."

@@ -2,35 +2,32 @@ TOP_DIR := $(BUILD)/charcoal_mf
 TOP_FLOW := flow/charcoal_mf
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_RESULTS := $(TOP_DIR)/results/asap7/charcoal_mf/base
-# the bank views that the top is implemented on, and those that close it
-TOP_EARLY_VIEWS := $(TOP_DIR)/bank_views_early
 TOP_VIEWS := $(TOP_DIR)/bank_views
-TOP_ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-    DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/$(1) WORK_HOME=$(abspath $(TOP_DIR)) \
-    BANK_VIEW_DIR=$(abspath $(2)) BANK_GDS=$(abspath $(BANK_RESULTS))/6_final.gds \
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk WORK_HOME=$(abspath $(TOP_DIR)) \
+    BANK_VIEW_DIR=$(abspath $(TOP_VIEWS)) BANK_GDS=$(abspath $(BANK_RESULTS))/6_final.gds \
     NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
-TOP_ORFS = $(call TOP_ORFS_CALL,config.mk,$(TOP_EARLY_VIEWS))
-TOP_ROUTE_ORFS = $(call TOP_ORFS_CALL,route_config.mk,$(TOP_EARLY_VIEWS))
-TOP_CLOSE_ORFS = $(call TOP_ORFS_CALL,route_config.mk,$(TOP_VIEWS))
+TOP_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/route_config.mk WORK_HOME=$(abspath $(TOP_DIR)) \
+    BANK_VIEW_DIR=$(abspath $(TOP_VIEWS)) BANK_GDS=$(abspath $(BANK_RESULTS))/6_final.gds \
+    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top \
         timing-place-top timing-grt-top timing-final-top floorplan-check-top
 
 # stage stamps
-# The early bank views are inputs of synthesis, so early views of a newer
-# bank redo the top from there; the routed bank's views are inputs of the
-# ECO. They are written by bank-views-early and bank-views-routed, which are
-# not prerequisites here: the top never rebuilds the bank.
+# The bank views are inputs of synthesis, so views of a newer bank redo the
+# top from there. They are written by bank-views, which is not a prerequisite
+# here: the top never rebuilds the bank.
 TOP_RTL = $(filter-out $(RTL_DIR)/mf_bank%.v $(RTL_DIR)/mf_sram.v, $(sort $(wildcard $(RTL_DIR)/*.v)))
 TOP_SDC = constraints/charcoal_mf_flow.sdc constraints/charcoal_mf_func.sdc constraints/charcoal_mf_shift.sdc
-TOP_VIEW_NAMES = mf_bank.lef mf_bank_slow.lib mf_bank_typical.lib mf_bank_fast.lib
-TOP_EARLY_VIEW_FILES = $(addprefix $(TOP_EARLY_VIEWS)/,$(TOP_VIEW_NAMES))
-TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_NAMES))
+TOP_VIEW_FILES = $(TOP_VIEWS)/mf_bank.lef $(TOP_VIEWS)/mf_bank_slow.lib $(TOP_VIEWS)/mf_bank_typical.lib \
+                 $(TOP_VIEWS)/mf_bank_fast.lib
 TOP_SETTINGS = echo "CLK_PERIOD_PS=$(CLK_PERIOD_PS) ASAP7_USE_VT=$(ASAP7_USE_VT) DONT_USE=$(BANK_DONT_USE)"
 
 $(TOP_STAMPS)/synth.hash: FORCE
 	$(call write_hash,$(TOP_SETTINGS); \
-	  sha256sum $(TOP_RTL) $(TOP_SDC) $(TOP_EARLY_VIEW_FILES) $(TOP_FLOW)/config.mk; $(TOOL_VERSIONS))
+	  sha256sum $(TOP_RTL) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_FLOW)/config.mk; $(TOOL_VERSIONS))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 	$(call run_stage,$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -81,26 +78,22 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 # routed top can have many endpoints a little under it, and each candidate
 # swap costs several timing queries. The bank keeps its 6 ps, the margin
 # that flat timing needs inside a block.
-# From here on the top reads the routed bank's views. Its route was made
-# around the early views' abstract, so the two abstracts must be the same.
 TOP_ECO_HOLD_MARGIN = 0
-TOP_ECO = $(call ECO_SESSIONS,$(TOP_CLOSE_ORFS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN),$(TOP_RESULTS),constraints/charcoal_mf_flow.sdc)
-TOP_SAME_ABSTRACT = cmp $(TOP_EARLY_VIEWS)/mf_bank.lef $(TOP_VIEWS)/mf_bank.lef \
-    || { echo "the routed bank's abstract differs from the one that the top was routed around"; exit 1; }
+TOP_ECO = $(call ECO_SESSIONS,$(TOP_ROUTE_ORFS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN),$(TOP_RESULTS),constraints/charcoal_mf_flow.sdc)
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash FORCE
 	$(call write_hash,cat $<; echo "TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)"; \
-	  sha256sum $(TOP_VIEW_FILES) $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/eco_parasitics.tcl $(BANK_FLOW)/eco_apply.tcl)
+	  sha256sum $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/eco_parasitics.tcl $(BANK_FLOW)/eco_apply.tcl)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
-	$(call run_stage,$(TOP_SAME_ABSTRACT) && $(if $(DETAILED_ROUTE_END_ITERATION),$(BANK_ECO_SKIP),$(TOP_ECO)))
+	$(call run_stage,$(if $(DETAILED_ROUTE_END_ITERATION),$(BANK_ECO_SKIP),$(TOP_ECO)))
 
 # The stream merges the bank's GDS, so a bank changed by its ECO redoes it.
 $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/eco.hash FORCE
 	$(call write_hash,cat $<; sha256sum $(BANK_RESULTS)/6_final.gds 2>/dev/null || echo "no bank GDS")
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done
-	$(call run_stage,$(TOP_CLOSE_ORFS) do-finish && $(TOP_CLOSE_ORFS) do-gds)
+	$(call run_stage,$(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds)
 
 synth-top: $(TOP_STAMPS)/synth.done
 
@@ -134,16 +127,16 @@ timing-place-top: $(TOP_STAMPS)/place.done
 # parasitics, one corner a session
 TOP_ROUTE_TIMING = for check in slow:1219.5 slow:1176.5 fast:1219.5; do \
     corner=$${check%%:*}; period=$${check\#*:}; \
-    $(2) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/route_timing.tcl CORNERS=$$corner \
+    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/route_timing.tcl CORNERS=$$corner \
       RUN_LOG_NAME_STEM=timing_$(1)_$${corner}_$$period CLK_PERIOD_PS=$$period \
       TIMING_ODB=$(abspath $(TOP_RESULTS))/$(1).odb || exit 1; \
   done
 
 timing-grt-top: $(TOP_STAMPS)/grt.done
-	$(call TOP_ROUTE_TIMING,5_1_grt,$(TOP_ROUTE_ORFS))
+	$(call TOP_ROUTE_TIMING,5_1_grt)
 
 timing-final-top: $(TOP_STAMPS)/final.done
-	$(call TOP_ROUTE_TIMING,6_final,$(TOP_CLOSE_ORFS))
+	$(call TOP_ROUTE_TIMING,6_final)
 
 # routed top picture
 $(TOP_DIR)/routed.png: $(TOP_STAMPS)/final.done $(BANK_FLOW)/routed_image.py

@@ -5,8 +5,7 @@ BANK_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/$(BANK_FLOW)/route_config.mk WORK_HOME=$(abspath $(BANK_DIR)) \
     RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: cts-bank grt-bank route-bank eco-bank final-bank timing-grt-bank timing-final-bank bank-views-early \
-        bank-views-routed
+.PHONY: cts-bank grt-bank route-bank eco-bank final-bank timing-grt-bank timing-final-bank bank-views-routed
 
 $(BANK_STAMPS)/cts.hash: $(BANK_STAMPS)/global_place.hash FORCE
 	$(call write_hash,cat $<; \
@@ -88,10 +87,6 @@ timing-final-bank: $(BANK_STAMPS)/final.done
 $(BANK_DIR)/routed.png: $(BANK_STAMPS)/final.done $(BANK_FLOW)/routed_image.py
 	klayout -zz -rd gds_file=$(BANK_RESULTS)/6_final.gds -rd image_file=$@ -r $(BANK_FLOW)/routed_image.py
 
-# views of the globally routed bank for the top's implementation, and of the
-# routed bank for the top's ECO, finishing and sign-off
-bank-views-early: $(BANK_STAMPS)/grt.done
-	$(MAKE) --no-print-directory bank-views BANK_VIEW_STAGE=5_1_grt BANK_VIEW_OUT=$(TOP_EARLY_VIEWS)
-
+# views of the routed bank for the top
 bank-views-routed: $(BANK_STAMPS)/final.done
-	$(MAKE) --no-print-directory bank-views BANK_VIEW_STAGE=6_final BANK_VIEW_OUT=$(TOP_VIEWS)
+	$(MAKE) --no-print-directory bank-views BANK_VIEW_STAGE=6_final

@@ -74,7 +74,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`:
 | `make ci` | the test command: bench, coverage and mutants, the bank through global placement with its checks, the bank views, and the early sign-off runs of both levels |
 | `make signoff` | both levels from the RTL to GDS, the routed bank views, the whole sign-off run of each level and the own checks below; it prints `N passed, N failed` |
 | `make model` | the two Murphi protocol models, outside CI |
-| `make final-bank`, `make final-top` | one level to its GDS and final netlist; the top is implemented on the globally routed bank's views (`make bank-views-early`) and closed by its ECO, finished and signed off on the routed bank's (`make bank-views-routed`) |
+| `make final-bank`, `make final-top` | one level to its GDS and final netlist; the top reads the bank views in `build/charcoal_mf/bank_views` (`make bank-views-routed`) |
 | `make four-state` | the four-state Icarus simulation from power-up, in which no control output may be unknown after reset |
 | `make vt-share VT_ODB=...` | the share of cells by threshold flavour, failing above the SLVT bound |
 | `make scan-shift-bank`, `make scan-shift-top` | a shift simulation through every scan chain of the final netlists |
@@ -90,14 +90,6 @@ each level (`make eco-bank`, part of `make final-bank`, and `make eco-top`)
 swaps cells for their twins of another threshold voltage on the routed
 database, which moves no cell and keeps every wire: RVT to LVT for setup and
 for slew, LVT to RVT on short paths for hold.
-
-The top needs only the bank's abstract and timing views until its ECO. It is
-implemented from synthesis to detailed routing on views written from the
-globally routed bank, so that it can start while the bank is in detailed
-routing, and its ECO, final stage and sign-off read the views of the routed
-bank. The ECO stage fails if the two abstracts differ, since the top was
-routed around the first. Its hold swaps mend misses only, while the bank's
-keep the flow's 6 ps margin.
 
 `build/` holds every result. It may be a link to a cache folder, and a stage is
 redone when the content of its inputs changes.
