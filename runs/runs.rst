@@ -219,3 +219,25 @@ ps, areas in um² of the core.
      - 0
      - 4,408 router (second pass)
      - die 152,670
+   * - 15
+     - ``mf_bank``
+     - a0660bf
+     - rebuilt from an empty build folder on fourteen threads: the same route, ECO and GDS as run 14
+     - +0.285 at global route; see record
+     -
+     -
+     - +6.0 at global route; see record
+     - 0
+     - 0 router (8 passes)
+     -
+   * - 15
+     - ``charcoal_mf``
+     - 0a994c0
+     - on views of the globally routed bank to global route; withdrawn (9ef8d1f)
+     - +0.14 (global route)
+     -
+     -
+     - -2.38 (global route)
+     - 0
+     -
+     - die 152,670

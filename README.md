@@ -11,12 +11,14 @@ and the bank partition `mf_bank`, hardened once and placed eight times.
 
 ![The routed top: eight banks in two rows around the spine, with the outputs in the east strip](doc/images/charcoal_mf_routed.png)
 
-The design is not signed off. The bank is routed to convergence: its whole
-sign-off run passes routing, the layout deck, LVS, setup and IR drop, and
-stays open on hold (-7.5 ps at FF on 5 endpoints) and slew (29 pins). The top
-shown here is still the layout of run 11, held to the router's first pass;
-its rebuild on the converged bank was in detailed routing when this was
-written (see Status and `signoff/pending`).
+The design is not signed off. The bank is routed to convergence and rebuilds
+from an empty build folder to the same layout: its whole sign-off run passes
+routing, the layout deck, LVS, setup and IR drop, and stays open on hold
+(-1.2 ps at FF on 1 endpoint) and slew (14 pins) (runs 14 and 15). The top
+shown here is still the layout of run 11, held to the router's first pass; it
+has not been routed on the converged bank, and its rebuild from synthesis on
+the routed bank's views was under way at the time of writing (see Status and
+`signoff/pending`).
 
 ## Targets and results
 
@@ -115,30 +117,37 @@ Closed: specification, interface and design review, the two protocol models,
 the reference model, the RTL of both levels (frozen), the testbench with eleven
 runs, coverage and the mutant check, constraints of both levels and both modes,
 scan chains of both levels stitched a clock leaf at a time, clock trees of both
-levels, the bank routed to convergence with its setup ECO and GDS, the routed
-bank views, and the own checks (four-state simulation, SLVT share, scan shift
+levels, the bank routed to convergence with its ECO and GDS, rebuilt from an
+empty build folder to the same layout, the routed bank views, and the own checks (four-state simulation, SLVT share, scan shift
 of all chains, flat timing, port skew, floorplans and the M7 bands, rail feeds).
 
 Open:
 
-- Bank (run 13): hold misses by 7.5 ps at FF on 5 scan links into cache entry
-  rows, and 29 pins exceed the 320 ps slew limit at SS (worst 416 ps). The ECO
-  stage repairs setup only: with hold buffers, the router's pass over the
-  routed bank blew up to 1.7 million markers. Setup passes by 0.05 ps.
-- Top: the layout in `build` and in the picture above is still that of run 11,
-  on the views of the bank after its clock tree and held to the router's first
-  pass. Its sign-off misses are listed in `signoff/pending`. A rebuild with the
-  layer settings, the fed spine rows and views of the globally routed bank
-  (302 ps of insertion at SS against 298 ps routed) reached detailed routing:
-  24,054 violations after the first pass, and its second pass was still running
-  at the time of writing. It has no GDS, sign-off run or own checks yet.
+- Bank (runs 14 and 15): hold misses by 1.2 ps at FF on 1 endpoint, a scan
+  link whose launching register also drives an output, and 14 pins exceed the
+  320 ps slew limit at SS (worst 394 ps), most of them on one placement
+  buffer's net. The ECO makes threshold-voltage swaps only; the rest needs a
+  stronger or a second driver and an incremental route (a scratch trial is in
+  run 14). Setup passes by 0.03 ps.
+- Top: the layout in the picture above and the top's rows in
+  `signoff/pending` are still those of run 11, on the views of the bank after
+  its clock tree and held to the router's first pass. The top has no GDS,
+  sign-off run or own checks on the converged bank. Its rebuild of run 14 was
+  cut off in the router's third pass by a machine restart. On the current
+  machine the bank alone took 4 h 41 min from an empty folder to GDS (run 15),
+  and a rebuild of the top on views of the globally routed bank was withdrawn,
+  since their output arcs differ by up to 34 ps at FF from the routed bank's.
+  The top's rebuild from synthesis on the routed bank's views was started
+  at the end of run 15.
 - Top IR drop fed at the bump positions: 1.13% on VDD and 3.25% on VSS on the
   layout of run 11, against 2%. The worst points sat on two unfed rails that the
   new floorplan feeds (`make rail-feeds`); the drop on the new floorplan is not
   measured yet.
 - `make signoff` has not been run end to end, and its wall time is not known.
-  The bank took 2 h 45 min from floorplan to GDS on 8 threads (run 13), 2 h 10
-  min of it in detailed routing.
+  On the current machine the bank took 4 h 41 min from an empty build folder
+  to GDS on 14 threads, 3 h 18 min of it in detailed routing, with other runs
+  on up to six more threads beside it for part of the time (run 15); in run
+  13, on the earlier machine, it took 2 h 45 min from floorplan to GDS on 8.
 - The hash takes a key's bank bits almost only from its three low bytes, so the
   fourth byte moves a key among one or two banks at most. The rates are met, but
   the banks spread less evenly than a stronger mix would give.
