@@ -96,8 +96,44 @@ The bank's detailed route on fourteen threads took the same path as run
    [INFO DRT-0198] Complete detail routing.
    [INFO DRT-0267] cpu time = 33:20:39, elapsed time = 03:13:45, memory = 14143.67 (MB), peak = 18766.41 (MB)
 
+Bank ECO, GDS and sign-off
+--------------------------
+
+The ECO found the same misses as in run 14 and made the same swaps:
+
+.. code-block:: text
+
+   [INFO FLW-0920] ECO before: setup WNS -101.5 ps, TNS -33220.3 ps at slow, hold WNS -7.5 ps, TNS -15.2 ps at fast
+   [INFO FLW-0929] ECO hold: 32 swaps kept.
+   [INFO FLW-0932] ECO slew: 7 swaps kept, 29 pins over the slew limit at slow before, 14 after.
+   [INFO FLW-0921] ECO: 252 swaps made, no cell moved, 27798 nets keep their wires.
+
+The ECO took 14 min and the final stage and stream 9 min; from an empty
+build folder to the bank's GDS took 4 h 41 min (11:16 to 15:58 on the
+machine's clock), with the top's first stages and a CI run on up to six more
+threads beside it for part of that time.
+
+``signoff run signoff/mf_bank.toml -j 8 --record --out build/signoff/mf_bank``
+took 21 min 29 s and gave the verdict of run 14, with the same figures
+written to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 206 s
+           fail slew/func/SS: 14 pins over; worst _29888_/A1 0.3937 ns (at most 0.32), place8045/A 0.3922 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed, 212 s
+           fail hold/func/FF: -0.001196 ns (at least 0), u_insert.rsp_position_q[33]$_DFF_P_/QN to u_cache.g_entry[3].entry_row[9]$_DFF_P_/SI; 1 of 13080 endpoints miss, by 0.001196 ns in all
+   PASS  routing      5 of 5 items passed, 694 s
+   PASS  drc          3 of 3 items passed, 1107 s
+   PASS  lvs          7 of 7 items passed, 246 s
+   SIGNOFF OPEN mf_bank (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+On the new final, ``make scan-shift-bank`` passed through both chains (3,189
+and 3,190 flops) and ``make vt-share`` gave SLVT 0.0% (LVT 38.3%, RVT 61.7% of
+27,987 standard cells).
+
 The top on early views, tried and withdrawn
-------------------------------------------
+-------------------------------------------
 
 The top needs the bank's abstract for its floorplan and routing, and its
 timing views for placement, the clock tree, repair and sign-off. Run 13 had

@@ -29,8 +29,8 @@ the routed bank's views was under way at the time of writing (see Status and
 | latency, key to candidates | at most 12 cycles | 11 | bench `test=peak`, commit 12637f6 |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | run 05 |
-| bank setup at SS, 1219.5 ps | WNS at least 0 | +0.03 ps at sign-off, after the ECO's 252 swaps; -101.5 ps on the converged route before them | run 14 |
-| bank hold at FF | no violation | -1.2 ps, 1 endpoint (-7.5 ps on 5 before the ECO's hold swaps) | run 14 |
+| bank setup at SS, 1219.5 ps | WNS at least 0 | +0.03 ps at sign-off, after the ECO's 252 swaps; -101.5 ps on the converged route before them | runs 14 and 15 |
+| bank hold at FF | no violation | -1.2 ps, 1 endpoint (-7.5 ps on 5 before the ECO's hold swaps) | runs 14 and 15 |
 | top setup at SS, 1219.5 ps | WNS at least 0 | -7.3 ps at global route; -13.3 ps (4 endpoints) on the first-pass route | run 11 |
 | top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -56.3 ps, 359 endpoints, first-pass route | run 11 |
 | top hold at FF | no violation | -4.7 ps, 7 endpoints | run 11 |
@@ -46,7 +46,7 @@ the routed bank's views was under way at the time of writing (see Status and
 | routing and layout decks | no violation | bank: none (router, deck and LVS pass); top: 19,983 router and 4,173 deck markers on its first-pass route | runs 12 and 13 |
 | static IR drop at the top | at most 2.0% | 1.13% on VDD, 3.25% on VSS fed at the bump positions, on the layout of run 11 | run 13 |
 | scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 12 |
-| sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN (25 checks pass; hold and slew pending); top SIGNOFF FAIL on the layout of run 11 | runs 12 and 13 |
+| sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN (25 checks pass; hold and slew pending); top SIGNOFF FAIL on the layout of run 11 | runs 12 and 15 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed pictures of
