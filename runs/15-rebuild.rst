@@ -218,3 +218,15 @@ synthesis 4 min, floorplan 2 min, placement 21 min 33 s, clock tree
 The hold repair at global route stopped short of its margin (RSZ-0064),
 worst at ``u_output_stage.data_reg[86]``, behind the output stage's clock
 gate. On the routed bank's views these figures no longer hold.
+
+Where this leaves the top
+-------------------------
+
+The top was started again from synthesis on the routed bank's views
+(``make grt-top NUM_CORES=6``) and had not reached detailed routing when
+this record was written. It has no routed layout on the converged bank, no
+GDS, no sign-off run and no own checks; its rows in ``signoff/pending`` still
+describe run 11. On this machine its stages to global route took 1 h 46 min
+on four threads, and its detailed route, which ran about 70 minutes for
+two passes on eleven threads of the earlier machine in run 14, can be
+expected to take several hours.

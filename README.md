@@ -14,11 +14,11 @@ and the bank partition `mf_bank`, hardened once and placed eight times.
 The design is not signed off. The bank is routed to convergence and rebuilds
 from an empty build folder to the same layout: its whole sign-off run passes
 routing, the layout deck, LVS, setup and IR drop, and stays open on hold
-(-1.2 ps at FF on 1 endpoint) and slew (14 pins) (runs 14 and 15). The top
+(-1.2 ps at FF on 1 endpoint) and slew (14 pins), in runs 14 and 15. The top
 shown here is still the layout of run 11, held to the router's first pass; it
 has not been routed on the converged bank, and its rebuild from synthesis on
-the routed bank's views was under way at the time of writing (see Status and
-`signoff/pending`).
+the routed bank's views had not reached detailed routing when this was
+written (see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -138,7 +138,8 @@ Open:
   and a rebuild of the top on views of the globally routed bank was withdrawn,
   since their output arcs differ by up to 34 ps at FF from the routed bank's.
   The top's rebuild from synthesis on the routed bank's views was started
-  at the end of run 15.
+  at the end of run 15 and had not reached detailed routing when this was
+  written.
 - Top IR drop fed at the bump positions: 1.13% on VDD and 3.25% on VSS on the
   layout of run 11, against 2%. The worst points sat on two unfed rails that the
   new floorplan feeds (`make rail-feeds`); the drop on the new floorplan is not
