@@ -224,7 +224,12 @@ Where this leaves the top
 
 The top was started again from synthesis on the routed bank's views
 (``make grt-top NUM_CORES=6``) and had not reached detailed routing when
-this record was written. It has no routed layout on the converged bank, no
+this record was written. Its clock tree put the banks 7.9 ps off the top's
+registers after balancing (insertion 298.2 ps), and the repair after the tree
+needed 3,011 hold buffers for 1,553 endpoints, against 1,301 on the early
+views, which fits the routed bank's earlier outputs. It ended at +6.0 ps of
+hold at FF and -15.6 ps of setup at SS on one endpoint, the enable of
+``u_output_stage.u_data_gate.u_icg``. It has no routed layout on the converged bank, no
 GDS, no sign-off run and no own checks; its rows in ``signoff/pending`` still
 describe run 11. On this machine its stages to global route took 1 h 46 min
 on four threads, and its detailed route, which ran about 70 minutes for
