@@ -45,6 +45,40 @@ proc ::top_bank_mean { block } {
   return [expr { $sum / $count }]
 }
 
+# clock buffers far from their loads
+# The tree builder sets a buffer down at its loads unless a blockage is in
+# the way. A buffer far from the centroid of the pins that it drives points
+# to such a blockage, so the count is reported for every run.
+set placed 0
+set far 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    continue
+  }
+  set box [$inst getBBox]
+  set distance [expr { (abs(([$box xMin] + [$box xMax]) / 2.0 - $sum_x / $loads)
+                        + abs(([$box yMin] + [$box yMax]) / 2.0 - $sum_y / $loads)) / $dbu }]
+  incr placed
+  if { $distance > 20.0 } {
+    incr far
+  }
+}
+utl::info FLW 944 "Clock buffers: $far of $placed over 20 um from the centroid of their loads."
+
 # bank insertion delay
 # The slow view's clock-tree arc gives the latency from the bank's clk pin
 # to its registers, so a bank pin is clocked that much ahead of the top's

@@ -1,8 +1,6 @@
 source $::env(TOP_FLOW_DIR)/geometry.tcl
 
 set geometry [top_geometry]
-set die_width [dict get $geometry die_width]
-set die_height [dict get $geometry die_height]
 
 # banks
 # the lower row is the same block mirrored about the x axis, so both rows
@@ -13,7 +11,12 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
 }
 
 # east strip, kept for the output wires
-create_blockage -region [list [dict get $geometry strip_left] 0 $die_width $die_height]
+# The strip lies outside the core, so it has no rows and needs no placement
+# blockage. It has none on purpose: the clock tree builder merges hard
+# blockages and banks that touch into the box around them, and a blockage
+# over the strip, which touches banks 6 and 7, made that box cover the east
+# end of the spine, so that the tree builder moved the clock buffers there to
+# the box's edges, up to 95 um from their registers.
 
 # channels between banks, kept for routing
 # Port buffers of the north and south outputs otherwise settle in the channel
