@@ -241,3 +241,25 @@ ps, areas in um² of the core.
      - 0
      -
      - die 152,670
+   * - 16
+     - ``charcoal_mf``
+     - 06d123a
+     - on the routed bank's views to global route; detailed route stopped in its first pass
+     - -25.5 (global route)
+     -
+     -
+     - -34.5 (global route)
+     - 0
+     -
+     - die 152,670
+   * - 16
+     - ``charcoal_mf``
+     - 2df87f4
+     - GDS, ECO and whole sign-off; the strip's blockage removed from the floorplan
+     - +0.1 (global route); -10.8 at sign-off
+     - -42.9 (global route)
+     - -9,230 (global route)
+     - +6.0 (global route); -7.3 at SS at sign-off
+     - 0
+     - 0 router (5 passes); deck, LVS pass
+     - die 152,670

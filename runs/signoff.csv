@@ -1,4 +1,20 @@
 name,figure,value
+charcoal_mf,bench_latency_cycles,11
+charcoal_mf,bench_peak_positions_per_cycle,8
+charcoal_mf,bench_workload_positions_per_cycle,4.643
+charcoal_mf,cell_area_um2,8209.9
+charcoal_mf,core_area_um2,147818
+charcoal_mf,die_area_um2,152670
+charcoal_mf,excepted_endpoints,4
+charcoal_mf,exceptions,8
+charcoal_mf,hold_slack_ns,-0.007331
+charcoal_mf,max_delays_ns,0.7
+charcoal_mf,period_ns,1.2195
+charcoal_mf,power_mw,116.315
+charcoal_mf,setup_slack_ns,-0.010772
+charcoal_mf,synth_cells,40870
+charcoal_mf,timed_endpoints,47674
+charcoal_mf,wire_length_um,609986
 mf_bank,bench_latency_cycles,11
 mf_bank,bench_peak_positions_per_cycle,8
 mf_bank,bench_workload_positions_per_cycle,4.643

@@ -11,14 +11,14 @@ and the bank partition `mf_bank`, hardened once and placed eight times.
 
 ![The routed top: eight banks in two rows around the spine, with the outputs in the east strip](doc/images/charcoal_mf_routed.png)
 
-The design is not signed off. The bank is routed to convergence and rebuilds
-from an empty build folder to the same layout: its whole sign-off run passes
-routing, the layout deck, LVS, setup and IR drop, and stays open on hold
-(-1.2 ps at FF on 1 endpoint) and slew (14 pins), in runs 14 and 15. The top
-shown here is still the layout of run 11, held to the router's first pass; it
-has not been routed on the converged bank, and its rebuild from synthesis on
-the routed bank's views had not reached detailed routing when this was
-written (see Status and `signoff/pending`).
+The design is not signed off. Both levels are routed to convergence and
+streamed to GDS. The bank's whole sign-off run passes routing, the layout
+deck, LVS, setup and IR drop, and stays open on hold (-1.2 ps at FF on 1
+endpoint) and slew (14 pins), in runs 14 and 15. The top's run on the
+routed top of run 16 passes routing, the layout deck, LVS, clock slew, port
+skew and IR drop, and stays open on setup (-10.8 ps at SS on 13 endpoints),
+hold (-7.3 ps at SS on 1 endpoint) and slew (65 pins). Each miss is listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,26 +31,27 @@ written (see Status and `signoff/pending`).
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | run 05 |
 | bank setup at SS, 1219.5 ps | WNS at least 0 | +0.03 ps at sign-off, after the ECO's 252 swaps; -101.5 ps on the converged route before them | runs 14 and 15 |
 | bank hold at FF | no violation | -1.2 ps, 1 endpoint (-7.5 ps on 5 before the ECO's hold swaps) | runs 14 and 15 |
-| top setup at SS, 1219.5 ps | WNS at least 0 | -7.3 ps at global route; -13.3 ps (4 endpoints) on the first-pass route | run 11 |
-| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -56.3 ps, 359 endpoints, first-pass route | run 11 |
-| top hold at FF | no violation | -4.7 ps, 7 endpoints | run 11 |
-| flat timing, both levels | no violation | setup -120.7 ps (SS), hold -55.2 ps (FF), func mode | run 12 |
+| top setup at SS, 1219.5 ps | WNS at least 0 | -10.8 ps at sign-off, 13 endpoints from out_ready; +0.1 ps at global route | run 16 |
+| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -42.9 ps, 695 endpoints, at global route | run 16 |
+| top hold | no violation | -7.3 ps at SS on 1 port path; none at FF | run 16 |
+| flat timing, both levels | no violation | setup -0.6 ps (SS, inside the banks), hold -6.7 ps (FF, 79 endpoints into bank 6), func mode | run 16 |
 | bank partition utilization | 53% | 53.1% placed with scan | run 10 |
-| plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 11, top floorplan check |
-| M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 12 |
-| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels | run 12 |
+| plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
+| M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
+| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels | runs 15 and 16 |
 | bank cells | about 24,000 | 25,073 at synthesis | run 10 |
 | top cells of its own | about 17,000 | 40,878 at synthesis | run 11 |
 | static IR drop in a bank | at most 1.0% | 0.29% | run 13 |
 | bank power, workload at TT | | 13.2 mW (10.7 mW in the two SRAMs) | run 13 |
-| routing and layout decks | no violation | bank: none (router, deck and LVS pass); top: 19,983 router and 4,173 deck markers on its first-pass route | runs 12 and 13 |
-| static IR drop at the top | at most 2.0% | 1.13% on VDD, 3.25% on VSS fed at the bump positions, on the layout of run 11 | run 13 |
-| scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 12 |
-| sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN (25 checks pass; hold and slew pending); top SIGNOFF FAIL on the layout of run 11 | runs 12 and 15 |
+| routing and layout decks | no violation | none at either level (router, deck and LVS pass) | runs 15 and 16 |
+| static IR drop at the top | at most 2.0% | 1.13% on VDD, 0.97% on VSS, fed at the bump positions | run 16 |
+| clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | 55.9 ps; 48.9 ps at SS | run 16 |
+| scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | runs 15 and 16 |
+| sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN (25 checks pass; hold and slew pending); top SIGNOFF OPEN (slack, slew and the bank's verdict pending) | runs 15 and 16 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
-Each run is listed in `runs/runs.rst` with its record. The placed pictures of
-both levels and the routed bank are in `doc/images`.
+Each run is listed in `runs/runs.rst` with its record. The placed and routed
+pictures of both levels are in `doc/images`.
 
 ## RTL freeze
 
@@ -117,9 +118,10 @@ Closed: specification, interface and design review, the two protocol models,
 the reference model, the RTL of both levels (frozen), the testbench with eleven
 runs, coverage and the mutant check, constraints of both levels and both modes,
 scan chains of both levels stitched a clock leaf at a time, clock trees of both
-levels, the bank routed to convergence with its ECO and GDS, rebuilt from an
-empty build folder to the same layout, the routed bank views, and the own checks (four-state simulation, SLVT share, scan shift
-of all chains, flat timing, port skew, floorplans and the M7 bands, rail feeds).
+levels, both levels routed to convergence with their ECO and GDS, the routed
+bank views, a whole sign-off run of each level, and the own checks (four-state
+simulation, SLVT share, scan shift of all chains, flat timing, port skew,
+floorplans and the M7 bands, rail feeds) on both final layouts.
 
 Open:
 
@@ -129,26 +131,25 @@ Open:
   buffer's net. The ECO makes threshold-voltage swaps only; the rest needs a
   stronger or a second driver and an incremental route (a scratch trial is in
   run 14). Setup passes by 0.03 ps.
-- Top: the layout in the picture above and the top's rows in
-  `signoff/pending` are still those of run 11, on the views of the bank after
-  its clock tree and held to the router's first pass. The top has no GDS,
-  sign-off run or own checks on the converged bank. Its rebuild of run 14 was
-  cut off in the router's third pass by a machine restart. On the current
-  machine the bank alone took 4 h 41 min from an empty folder to GDS (run 15),
-  and a rebuild of the top on views of the globally routed bank was withdrawn,
-  since their output arcs differ by up to 34 ps at FF from the routed bank's.
-  The top's rebuild from synthesis on the routed bank's views was started
-  at the end of run 15 and had not reached detailed routing when this was
-  written.
-- Top IR drop fed at the bump positions: 1.13% on VDD and 3.25% on VSS on the
-  layout of run 11, against 2%. The worst points sat on two unfed rails that the
-  new floorplan feeds (`make rail-feeds`); the drop on the new floorplan is not
-  measured yet.
-- `make signoff` has not been run end to end, and its wall time is not known.
-  On the current machine the bank took 4 h 41 min from an empty build folder
-  to GDS on 14 threads, 3 h 18 min of it in detailed routing, with other runs
-  on up to six more threads beside it for part of the time (run 15); in run
-  13, on the earlier machine, it took 2 h 45 min from floorplan to GDS on 8.
+- Top (run 16): setup misses by 10.8 ps at SS on 13 endpoints behind the
+  out_ready input, whose buffer sits 175 um from its pin; one port path from
+  `scan_in[18]` misses hold by 7.3 ps at SS; 65 pins exceed the slew limit at
+  SS, 64 of them BUFx2 output buffers driving east-edge pins up to about
+  200 um away. These need a buffer at the out_ready pin, a delay cell and
+  larger output drivers, that is, an ECO with new cells and an incremental
+  route.
+- Flat timing (run 16): setup -0.6 ps at SS inside the banks and hold -6.7 ps
+  at FF on 79 paths from the top's request registers into bank 6. Each level
+  alone passes hold at FF, so the bank's hold margin of 6 ps does not cover
+  every path across its boundary.
+- The ECO to 1176.5 ps has not been started: the top misses that period by
+  42.9 ps on 695 endpoints at global route (run 16).
+- `make signoff` has not been run end to end. Its steps, each run on its own
+  on 13 or 14 threads, add up to about 9 h 45 min on the current machine:
+  the bank from an empty build folder to GDS in 4 h 41 min (run 15), the
+  top from synthesis to GDS in about 2 h 57 min with 1 h 45 min of detailed
+  routing (run 16), the two sign-off runs in 22 and 42 min, and the own
+  checks in about an hour, most of it the top's scan shift and flat timing.
 - The hash takes a key's bank bits almost only from its three low bytes, so the
   fourth byte moves a key among one or two banks at most. The rates are met, but
   the banks spread less evenly than a stronger mix would give.
