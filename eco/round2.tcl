@@ -161,8 +161,27 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 986 "ECO round $round: [dict size $nets] nets routed again."
 global_route -end_incremental
+
+# every net left without wires, those of changed cells and any that the
+# resizer dropped, is routed in detail
+set unwired 0
+foreach net [$block getNets] {
+  if { [$net getWire] == "NULL" && [$net getSigType] ni {POWER GROUND}
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unwired
+  }
+}
+utl::info FLW 986 "ECO round $round: [dict size $nets] nets of changed cells and $unwired nets in all routed again."
+
+# Every net that keeps its wires loses its guides. The incremental global
+# route starts from a full one and leaves guides on every net, and with them
+# the detailed router took up every net of the bank again.
+foreach net [$block getNets] {
+  if { [$net getWire] != "NULL" } {
+    $net clearGuides
+  }
+}
 
 set route_args [list -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
