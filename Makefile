@@ -6,7 +6,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all ci signoff synth-bank floorplan-bank place-bank ci-bank timing-bank floorplan-check \
-        early-bank bank-views bench model FORCE
+        early-bank bank-views bench model FORCE views
 
 all: place-bank
 
@@ -141,9 +141,9 @@ include flow/charcoal_mf/top.mk
 BANK_VIEW_STAGE ?= 3_place
 bank-views: $(BANK_STAMPS)/place.done
 	for corner in slow typical fast; do \
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/charcoal_mf/bank_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner ABSTRACT_SOURCE=$(BANK_VIEW_STAGE) BANK_VIEW_SDC=$(CURDIR)/constraints/mf_bank_func.sdc \
-	    BANK_VIEW_DIR=$(abspath $(TOP_DIR))/bank_views || exit 1; \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/abstract_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner ABSTRACT_SOURCE=$(BANK_VIEW_STAGE) VIEW_SDC=$(CURDIR)/constraints/mf_bank_func.sdc VIEW_LEF_OUTLINE=1 \
+	    VIEW_DIR=$(abspath $(TOP_DIR))/bank_views || exit 1; \
 	done
 
 include flow/mf_bank/route.mk
@@ -164,3 +164,7 @@ endif
 FORCE:
 
 include scripts/checks.mk
+
+# speed-bin ECO revision and hand-off views
+include eco/eco.mk
+include scripts/views.mk

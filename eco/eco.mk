@@ -87,7 +87,7 @@ SPEEDBIN_BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     ECO_FROZEN_INVENTORY=$(abspath $(SPEEDBIN_BANK_DIR))/frozen_cells.txt
 SPEEDBIN_BANK_SDC = constraints/mf_bank_flow.sdc constraints/mf_bank_func.sdc constraints/mf_bank_shift.sdc
 
-.PHONY: speedbin-bank speedbin-bank-final speedbin-bank-views speedbin-top speedbin-top-final speedbin-vt-share speedbin-flat-timing speedbin-port-skew
+.PHONY: speedbin-bank speedbin-bank-final speedbin-bank-views speedbin-top speedbin-top-final speedbin-vt-share speedbin-parasitics speedbin-flat-timing speedbin-port-skew
 
 $(SPEEDBIN_BANK_STAMPS)/round1.hash: $(SPEEDBIN_BANK_FROZEN_DONE) FORCE
 	$(call write_hash,$(SPEEDBIN_SETTINGS); echo "SPEEDBIN_BANK_HOLD_MARGIN=$(SPEEDBIN_BANK_HOLD_MARGIN)"; \
@@ -126,13 +126,13 @@ SPEEDBIN_BANK_FROZEN_LEF ?= $(TOP_VIEWS)/mf_bank.lef
 SPEEDBIN_LEF_WITHOUT_OBS = awk '/^[ \t]*OBS[ \t]*$$/ { skip = 1 } !skip { print } skip && /^[ \t]*END[ \t]*$$/ { skip = 0 }'
 
 $(SPEEDBIN_BANK_STAMPS)/views.hash: $(SPEEDBIN_BANK_STAMPS)/final.hash FORCE
-	$(call write_hash,cat $<; sha256sum $(TOP_FLOW)/bank_views.tcl constraints/mf_bank_func.sdc $(SPEEDBIN_BANK_FROZEN_LEF))
+	$(call write_hash,cat $<; sha256sum scripts/abstract_views.tcl constraints/mf_bank_func.sdc $(SPEEDBIN_BANK_FROZEN_LEF))
 
 $(SPEEDBIN_BANK_STAMPS)/views.done: $(SPEEDBIN_BANK_STAMPS)/views.hash $(SPEEDBIN_BANK_STAMPS)/final.done
 	$(call run_stage,for corner in slow typical fast; do \
-	  $(SPEEDBIN_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/bank_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner ABSTRACT_SOURCE=6_final BANK_VIEW_SDC=$(CURDIR)/constraints/mf_bank_func.sdc \
-	    BANK_VIEW_DIR=$(abspath $(SPEEDBIN_BANK_VIEWS)) || exit 1; \
+	  $(SPEEDBIN_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/abstract_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner ABSTRACT_SOURCE=6_final VIEW_SDC=$(CURDIR)/constraints/mf_bank_func.sdc VIEW_LEF_OUTLINE=1 \
+	    VIEW_DIR=$(abspath $(SPEEDBIN_BANK_VIEWS)) || exit 1; \
 	done \
 	&& mv $(SPEEDBIN_BANK_VIEWS)/mf_bank.lef $(SPEEDBIN_BANK_VIEWS)/mf_bank_written.lef \
 	&& cmp <($(SPEEDBIN_LEF_WITHOUT_OBS) $(SPEEDBIN_BANK_FROZEN_LEF)) <($(SPEEDBIN_LEF_WITHOUT_OBS) $(SPEEDBIN_BANK_VIEWS)/mf_bank_written.lef) \
@@ -201,6 +201,10 @@ SPEEDBIN_FLAT = CHECKS_DIR=$(SPEEDBIN_CHECKS_DIR) FLAT_PERIOD=$(SPEEDBIN_PERIOD_
 speedbin-vt-share:
 	$(MAKE) --no-print-directory vt-share VT_ODB=$(SPEEDBIN_BANK_RESULTS)/6_final.odb VT_SLVT_MAX=$(SPEEDBIN_SLVT_MAX_PCT)
 	$(MAKE) --no-print-directory vt-share VT_ODB=$(SPEEDBIN_TOP_RESULTS)/6_final.odb VT_SLVT_MAX=$(SPEEDBIN_SLVT_MAX_PCT)
+
+speedbin-parasitics:
+	$(MAKE) --no-print-directory $(SPEEDBIN_CHECKS_DIR)/parasitics/mf_bank.spef \
+	  $(SPEEDBIN_CHECKS_DIR)/parasitics/charcoal_mf.spef $(SPEEDBIN_FLAT)
 
 speedbin-flat-timing:
 	$(MAKE) --no-print-directory flat-timing $(SPEEDBIN_FLAT)

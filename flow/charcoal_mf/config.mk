@@ -30,10 +30,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD_PS)
 
-# corners for timing repair, with the bank's view of each
+# corners for timing repair, with the bank's view of each; the typical
+# list serves the top's own hand-off views
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEW_DIR)/mf_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEW_DIR)/mf_bank_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_VIEW_DIR)/mf_bank_typical.lib
 
 # outline
 # The die follows from the bank abstract and these widths, in floorplan.tcl.
