@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# both levels from a clean checkout to GDS, their sign-off runs and the own checks
+# both levels and both revisions from a clean checkout to GDS, their sign-off
+# runs, the own checks and the hand-off views
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -79,6 +80,29 @@ plan_step "top SLVT share" 1 --needs "top to GDS" -- \
     make --no-print-directory vt-share VT_ODB="$top/6_final.odb"
 plan_step "floorplans and M7 bands" 1 --needs "top to GDS" -- make --no-print-directory floorplan-levels
 plan_step "rail feeds" 1 --needs "top synthesis and floorplan" -- make --no-print-directory rail-feeds
+
+# speed-bin revision
+# Its rounds start from both levels' routed databases, the bank's first, and
+# its sign-off runs and own checks follow those of the base revision.
+plan_step "bank speed-bin ECO" "$cores" --needs "bank to GDS" -- \
+    make --no-print-directory speedbin-bank-final NUM_CORES="$cores"
+plan_step "bank speed-bin views" 1 --needs "bank speed-bin ECO" -- \
+    make --no-print-directory speedbin-bank-views NUM_CORES=1
+plan_step "top speed-bin ECO" "$cores" --needs "top to GDS" --needs "bank speed-bin views" -- \
+    make --no-print-directory speedbin-top-final NUM_CORES="$cores"
+plan_step "bank speed-bin sign-off" "$bank_signoff" --needs "bank speed-bin ECO" -- \
+    signoff_verdict "$logs/mf_bank_eco.log" PASS signoff/mf_bank_eco.toml -j "$bank_signoff" \
+    --out build/signoff/mf_bank_eco "${signoff_args[@]}"
+plan_step "top speed-bin sign-off" "$top_signoff" --needs "top speed-bin ECO" --after "bank speed-bin sign-off" -- \
+    signoff_verdict "$logs/charcoal_mf_eco.log" PASS signoff/charcoal_mf_eco.toml -j "$top_signoff" \
+    --out build/signoff/charcoal_mf_eco "${signoff_args[@]}"
+plan_step "speed-bin SLVT share" 1 --needs "top speed-bin ECO" -- make --no-print-directory speedbin-vt-share
+plan_step "speed-bin parasitics" 1 --needs "top speed-bin ECO" -- make --no-print-directory speedbin-parasitics
+plan_step "speed-bin flat timing" 1 --needs "speed-bin parasitics" -- make --no-print-directory speedbin-flat-timing
+plan_step "speed-bin port skew" 1 --needs "speed-bin parasitics" -- make --no-print-directory speedbin-port-skew
+
+# hand-off views of both revisions
+plan_step "hand-off views" 1 --needs "top speed-bin ECO" -- make --no-print-directory views NUM_CORES=1
 
 run_plan "$cores" "$logs" "$dry"
 steps_summary
