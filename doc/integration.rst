@@ -1,0 +1,429 @@
+=======================
+Charcoal-MF Integration
+=======================
+
+Charcoal-MF is the eight-bank hash match finder of a data-center LZ
+compression engine, built in ASAP7 with OpenROAD-flow-scripts. Each cycle it
+accepts a 128-bit beat of 11 bytes and a 16-bit base position on the west
+edge, and returns up to four earlier positions for each of the beat's eight
+positions in a 560-bit beat on the east edge. The top, ``charcoal_mf``, holds
+the lane logic, the replay scheduler and both crossbars in a horizontal spine.
+The bank partition, ``mf_bank``, is hardened once and placed eight times as
+``u_bank_0`` to ``u_bank_7``, each with two ``fakeram_256x128`` macros. The
+function is defined in *Charcoal-MF Interface* and the design and its budgets
+in *Charcoal-MF Specification*. Run numbers refer to *Charcoal-MF Run Records*.
+
+The design is not signed off, and neither level has a SIGNOFF PASS yet. The
+latest sign-off figures are those of run 15 for the bank (SIGNOFF OPEN, 25
+checks pass, slack and electrical open) and of run 16 for the top (SIGNOFF
+OPEN, 26 checks pass, slack, electrical and levels open). Section Known misses
+lists every open item.
+
+.. table:: Outline and measured behaviour
+
+   ==================================  ==============================  ========
+   item                                value                           run
+   ==================================  ==============================  ========
+   die                                 393.216 by 388.260 um           04 to 17
+   bank outline                        87.588 by 163.62 um             15
+   latency, key to candidates          11 cycles (limit 12)            16
+   rate, conflict-free beats           8.000 positions per cycle       16
+   rate, throughput workload           4.643 positions per cycle       16
+   ==================================  ==============================  ========
+
+Bank k is placed in column k/2, counted from the west. Even banks stand
+upright north of the spine and odd banks are mirrored about the x axis south of
+it, so the pin edge of each bank faces the spine. Channels between the banks
+measure 10.476 um and the cell-free strip along the east edge 11.436 um
+(run 16).
+
+Ports and timing budgets
+========================
+
+The full port list, the beat formats and the handshake are given in
+*Charcoal-MF Interface*, sections Top ports and Handshake. Both streams are
+valid/ready, and ``in_ready`` and ``out_valid`` come from flops. The budgets
+below are the external share of the period. They are counted from the mean
+clock arrival at the block's registers and not from the ``clk`` pin. The
+clock-tree stage of run 16 put that arrival 582.2 ps after the pin. Minimum
+input and output delays are 0 on every port.
+
+.. table:: Top port budgets, functional mode
+
+   =============  =====  =====  =========  =========  ==========================================
+   group          edge   share  1219.5 ps  1176.5 ps  ports
+   =============  =====  =====  =========  =========  ==========================================
+   input stream   west   40%    488 ps     471 ps     ``in_valid``, ``in_data[127:0]`` in,
+                                                      ``in_ready`` out
+   output stream  east   45%    549 ps     529 ps     ``out_valid``, ``out_data[559:0]``,
+                                                      ``out_reply`` out, ``out_ready`` in
+   test           south  40%    488 ps     471 ps     ``test_mode``, ``scan_en``, ``scan_in[19:0]``
+                                                      in, ``scan_out[19:0]`` out
+   reset          south                               ``rst_n``, at most 700 ps to the first
+                                                      synchronizer flop, no hold check
+   =============  =====  =====  =========  =========  ==========================================
+
+In shift mode every port has 40% of the 10 ns period (4,000 ps) outside.
+Sign-off drives ``clk`` and ``scan_clk`` with ``BUFx4_ASAP7_75t_L`` and every
+other input with ``BUFx2_ASAP7_75t_L``. It loads ``out_valid``, ``out_data``
+and ``out_reply`` with 8 fF and ``in_ready`` and ``scan_out`` with 4 fF. A
+chip that drives or loads the ports harder must time them again.
+
+The bank's ports split the period evenly across the boundary, 50% on each side
+(610 ps at 1219.5 ps, 588 ps at 1176.5 ps), in both modes. Every bank input is
+captured by a flop at the boundary and every output comes from a flop. The bank
+ports are listed in *Charcoal-MF Interface*, section Bank partition.
+
+Clocks and resets
+=================
+
+.. table:: Clocks
+
+   ============  =========  ===================  =====================================
+   clock         mode       setup and hold       period
+                            uncertainty
+   ============  =========  ===================  =====================================
+   ``clk``       ``func``   30 ps, 8 ps          1219.5 ps (0.82 GHz) in the base revision,
+                                                 1176.5 ps (0.85 GHz) in the speed bin
+   ``scan_clk``  ``shift``  30 ps, 8 ps          10 ns (100 MHz)
+   ============  =========  ===================  =====================================
+
+Setup and hold are checked at SS (0.63 V, 100 C) and FF, with derates of 5%
+early and late on cells and nets. The SRAM macro has only a typical timing
+view, so its delays take 10%, and every figure through it is an estimate.
+
+Both clocks enter the clock mux ``u_clock_mux``, whose output clocks every
+register of the top and the ``clk`` pin of every bank. ``scan_clk`` is
+asynchronous to ``clk``, and the two must not run together. The mux is not
+glitch-free, so ``test_mode`` may change only while both clocks are stopped.
+The gated register groups use ``ICGx1`` cells with ``scan_en`` as test enable.
+
+.. table:: Clock figures
+
+   ===================================================  =======  ==================  ===
+   figure                                               limit    measured            run
+   ===================================================  =======  ==================  ===
+   clock slew at the top's registers, TT                60 ps    55.9 ps             16
+   port skew at the top, SS                             61.0 ps  48.9 ps             16
+   banks against the top's registers after balancing             12.5 ps             16
+   bank clock latency and skew, SS                               294.6 ps, 47 ps     13
+   bank insertion in the routed bank's views, SS, FF             298.2 ps, 196.1 ps  13
+   ===================================================  =======  ==================  ===
+
+``rst_n`` is asynchronous and active low, and it resets the whole engine. It
+must stay low for at least four rising edges of a running ``clk``. Its
+assertion and its release both pass through ``u_reset_sync``, four plain flops
+on the core clock, which is the design's only clock-domain crossing. The ports
+close one cycle before the internal reset is asserted, and ``in_ready`` rises
+260 to 300 edges after ``rst_n`` rises, once every bank has cleared its macros.
+There is one reset domain, and a bank cannot be reset alone. The edge-by-edge
+behaviour is given in *Charcoal-MF Interface*, section Reset. The four-state
+simulation of the RTL from power-up passed (run 16).
+
+Scan access
+===========
+
+The design is fully scanned with ``SDFH`` flops, which have only an inverted
+output, so a chain may deliver its data inverted. The four flops of the reset
+synchronizer are not on a chain. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, and every scan pin sits on the south edge.
+
+.. table:: Modes
+
+   =========  =============  ===========  ==============================
+   mode       ``test_mode``  ``scan_en``  clock
+   =========  =============  ===========  ==============================
+   ``func``   0              0            ``clk``
+   ``shift``  1              1            ``scan_clk``, 100 MHz at most
+   =========  =============  ===========  ==============================
+
+.. table:: Scan chains
+
+   ==============  ================  ===  ==============================================
+   chains          flops per chain   run  held in
+   ==============  ================  ===  ==============================================
+   2k and 2k+1     3,189 and 3,190   15   bank k (k = 0 to 7), on its ``scan_in[1:0]``
+                                          and ``scan_out[1:0]``
+   16 to 19        2,822             16   the top, a quarter of the spine each, west to east
+   ==============  ================  ===  ==============================================
+
+A shift simulation through all 20 chains of the final netlists passed with no
+mismatch (``make scan-shift-top``, run 16), as did the bank's two chains
+(``make scan-shift-bank``, run 15). Only shift has been simulated. No capture
+mode is constrained or signed off, and the repository holds no test patterns.
+After shift the engine's state is undefined, and ``rst_n`` must be asserted
+before functional operation.
+
+Supply pins and bump plan
+=========================
+
+The design has one voltage domain with the nets ``VDD`` and ``VSS``, which
+also supply the SRAM macros. A bank has M1 and M2 rails, M5 straps in pairs
+every 5.4 um and M6 straps every 4.32 um. The M6 straps are the bank's supply
+pins. The top adds M5 and M6 straps every 5.4 um, M7 straps 0.544 um wide, one
+in the middle of each 6.144 um band period with the nets alternating, and an M8
+and M9 mesh of 1.6 um straps at 24.576 um per net. The top reaches the banks'
+M6 pins from its M7 straps. Its own supply pins are the ends of its M9 straps,
+1.6 um wide, on the north and south edges (run 13). The M9 straps run north to
+south.
+
+The mesh is fed at the chip's bump positions. The bumps of each rail stand on
+a square grid of 49.152 um, two mesh periods, with the two rails offset by half
+a pitch in both directions. Each bump lands on the nearest M9 strap of its net
+and feeds it over a 16 um pad, which sign-off takes as five points 4 um apart.
+
+.. table:: Bump feed points, every 49.152 um in x and y
+
+   =======  ===========  =====================  =====================
+   rail     bumps        M9 straps fed, x (um)  bump centres, y (um)
+   =======  ===========  =====================  =====================
+   ``VDD``  64 (8 by 8)  18.432 to 362.496      34.386 to 378.450
+   ``VSS``  56 (8 by 7)  30.720 to 374.784      58.962 to 353.874
+   =======  ===========  =====================  =====================
+
+``make bump-sources`` writes these points into the top's sign-off
+configuration from the floorplan's M9 straps, and the IR-drop figures below
+hold only for them. If the chip's bump map differs, the points must be written
+again (the script reads ``BUMP_PITCH`` and ``BUMP_PAD``) and the drop analysed
+again. ``make rail-feeds`` found no row rail more than 5.4 um from a supply
+via at either level's floorplan (run 16).
+
+IR-drop shares
+==============
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add.
+
+.. table:: Static IR drop
+
+   ===============  =======================  =====  ===  ==================================
+   level            path                     share  run  measured
+   ===============  =======================  =====  ===  ==================================
+   ``mf_bank``      M6 supply pins to cells  1.0%   13   0.29%
+   ``charcoal_mf``  bumps to the bank pins   2.0%   16   1.13% on ``VDD``, 0.97% on ``VSS``
+   ===============  =======================  =====  ===  ==================================
+
+Both figures are estimates. Each SRAM macro is counted at 3 mW, a figure that
+is not taken from a characterized power view, and the standard-cell power comes
+from the activity of the workload run. Sign-off gave the bank 13.2 mW on the
+workload at TT, 10.7 mW of it in the two macros (run 12, 13.18 mW in runs 13
+and 14). The bank rebuilt in run 17 has not been analysed.
+
+M7 reservation and network-on-chip bands
+========================================
+
+Partitions route on M1 to M6 and the top on M1 to M7, where M7 is vertical.
+One third of the M7 tracks over the whole outline is kept free for the chip's
+network-on-chip links. The top blocks 64 bands over the full die height, each
+32 tracks (2.016 um) wide and one every 96 tracks (6.144 um), on the M7 pitch of
+0.064 um with the first track at 0.016 um. Band j therefore spans x = 6.144 j to
+6.144 j + 2.016 um, over banks and channels alike. The top's M7 straps and
+signal wires lie between the bands.
+
+The floorplan check counted 2,048 of the 6,144 M7 tracks in bands and found no
+signal wire on M7 inside a band on the routed top (``make floorplan-levels``,
+run 16). The chip's links must keep to the band tracks. M8 and M9 carry the
+top's supply mesh.
+
+Partition pin orders
+====================
+
+Every bank pin sits on the bank's south edge on M5, spread evenly over the M5
+tracks that no supply strap blocks, with four empty slots between groups. The
+mirror of the southern banks keeps this west-to-east order.
+
+.. table:: ``mf_bank`` pin order, west to east
+
+   ===============  ==================================================================
+   group            pins
+   ===============  ==================================================================
+   scan in          ``scan_en``, ``scan_in[0]``, ``scan_in[1]``
+   configuration    ``cfg_cache_enable``, ``cfg_flush``, ``cnt_select[2:0]``,
+                    ``cfg_idle``, ``cnt_value[31:0]``
+   requests         ``req_valid``, ``req_bucket[8:0]``, ``req_tag[15:0]``,
+                    ``req_base[15:0]``, ``req_lanes[7:0]``, ``req_credit``
+   clock and reset  ``clk``, ``rst_n``
+   responses        ``rsp_valid``, ``rsp_match[3:0]``, ``rsp_position[63:0]``
+   scan out         ``scan_out[0]``, ``scan_out[1]``
+   ===============  ==================================================================
+
+Buses run from bit 0 upward. The top's pins are 0.024 um wide and 0.084 um
+deep, on the 0.048 um track grid.
+
+.. list-table:: ``charcoal_mf`` pin order
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - order
+     - span
+   * - west
+     - M4
+     - north to south: ``in_data[0]`` to ``in_data[47]``, ``in_valid``,
+       ``in_ready``, ``in_data[48]`` to ``in_data[127]``
+     - the spine's height, 1 um inside its edges
+   * - east
+     - M4
+     - north to south: lanes 0 to 3, then ``out_data[544]`` to
+       ``out_data[559]``, ``out_valid``, ``out_ready``, ``out_reply``, then
+       lanes 4 to 7. Lane l gives candidates 0 to 3 in turn, each as its 16
+       bits from ``out_data[64l+16c]`` upward followed by its valid bit
+       ``out_data[512+4l+c]``.
+     - the whole edge, 2 um from the corners
+   * - south
+     - M5
+     - west to east: the ``scan_in`` and ``scan_out`` pairs of chains 0 to 7,
+       16 and 17, then ``rst_n``, ``test_mode``, ``clk``, ``scan_clk``,
+       ``scan_en``, then chains 18, 19 and 8 to 15
+     - the centre channel of the southern banks, 1 um inside it
+
+Building each revision
+======================
+
+Both revisions build from the checkout with the installed tools, with
+``FLOW_HOME`` pointing at OpenROAD-flow-scripts. ``NUM_CORES`` sets the
+threads. Detailed routing runs to convergence, and a route held to a few passes
+by ``DETAILED_ROUTE_END_ITERATION`` is recorded in the route stamps, so it never
+stands in for a full one.
+
+The base revision runs at 1219.5 ps (0.82 GHz).
+
+.. table:: Base revision
+
+   ===========================  ===================================================
+   target                       result
+   ===========================  ===================================================
+   ``make final-bank``          the bank from RTL to GDS and final netlist, with its
+                                threshold-swap ECO on the routed database
+                                (``make eco-bank``)
+   ``make bank-views-routed``   the routed bank's abstract and Liberty at slow,
+                                typical and fast, for the top
+   ``make final-top``           the top to GDS on those views, with its swap ECO
+                                (``make eco-top``) and the bank's GDS merged in
+   ``make signoff``             the three targets above, the sign-off run of each
+                                level and the project's checks, ending with
+                                ``N passed, N failed``
+   ===========================  ===================================================
+
+The stages can also be built one at a time (``synth-bank``, ``place-bank``,
+``cts-bank``, ``grt-bank``, ``route-bank``, and ``synth-top`` to ``route-top``
+likewise). From an empty build folder the bank took 4 h 41 min to GDS on 14
+threads (run 15), and the top 2 h 51 min from its floorplan to GDS on 14
+threads (run 16). No run record shows a complete ``make signoff``.
+
+The speed-bin revision runs at 1176.5 ps (0.85 GHz). It is a set of ECO
+rounds on the frozen routed databases of the base revision, with no change of
+logic, outline or pins, and its rounds never write into the base revision's
+results. Round 1 swaps threshold flavours only, SLVT
+included, and moves no cell. Rounds 2 and 3 size and buffer on the routed nets
+and route the changed nets again. The bank goes first, and the top's rounds
+read the views of the bank's last round.
+
+.. table:: Speed-bin revision
+
+   ================================  ==============================================
+   target                            result
+   ================================  ==============================================
+   ``make speedbin-bank``            the bank's rounds, up to ``SPEEDBIN_BANK_ROUNDS``
+                                     (2 by default, 3 at most)
+   ``make speedbin-bank-final``      the last round through the finishing stages
+                                     and the stream
+   ``make speedbin-bank-views``      the revised bank's Liberty at the ECO period,
+                                     with the frozen LEF
+   ``make speedbin-top``             the top's rounds on those views, up to
+                                     ``SPEEDBIN_TOP_ROUNDS``
+   ``make speedbin-top-final``       the top's last round to GDS
+   ``make speedbin-vt-share``        the SLVT share of both levels against 32%
+   ``make speedbin-flat-timing``     flat timing of both levels at 1176.5 ps
+   ``make speedbin-port-skew``       clock arrival on both sides of every bank port
+   ================================  ==============================================
+
+Each level of the revision has its own sign-off configuration with the same
+limits. It proves the revised database against the base revision's
+synthesized netlist, keeps logic, ports, pins, pin order and outline against
+the frozen database, and requires a period of 1.1765 ns with fewer than 5% of
+the instances touched.
+
+``make views`` writes, per level and revision, GDS, LEF, Liberty at SS, TT and
+FF, the final Verilog netlist, SPEF for each corner and the SDC of each mode
+into ``build/views/<level>/<revision>/``. No run of it is recorded yet.
+
+Known misses
+============
+
+.. table:: Open sign-off items
+
+   ===============  =====================  ======  ==================================================
+   level            item                   run     figure
+   ===============  =====================  ======  ==================================================
+   ``mf_bank``      hold at FF             14, 15  -1.2 ps on 1 of 13,080 endpoints, the scan link from
+                                                   ``u_insert.rsp_position_q[33]`` into
+                                                   ``u_cache.g_entry[3].entry_row[9]``
+   ``mf_bank``      slew at SS             14, 15  14 pins over 320 ps, worst 394 ps on ``net8046``,
+                                                   a ``BUFx6f`` with 28 loads over about 100 um
+   ``charcoal_mf``  setup at SS            16      -10.8 ps on 13 of 23,254 endpoints, ``out_ready``
+                                                   into ``u_beat_queue.oldest_base_reg``
+   ``charcoal_mf``  hold at SS, both       16      -7.3 ps on 1 endpoint, the port path from
+                    modes                          ``scan_in[18]`` into a return-queue entry of bank 4
+   ``charcoal_mf``  slew at SS             16      65 pins over 320 ps, worst 508 ps on the
+                                                   ``scan_in[13]`` wire, 64 of them ``BUFx2`` output
+                                                   buffers driving east-edge pins up to about 200 um
+   both             flat timing, ``func``  16      setup -0.6 ps at SS on 39 endpoints inside the
+                                                   banks, hold -6.7 ps at FF on 79 endpoints into
+                                                   bank 6
+   ``charcoal_mf``  setup at 1176.5 ps     16      -42.9 ps on 695 endpoints, at global route
+   ===============  =====================  ======  ==================================================
+
+The ECO of the base revision makes threshold swaps only. It leaves the
+launching register of the bank's hold miss alone because that register also
+drives an output port, and the slew misses need a stronger or a second driver,
+which a swap cannot give. The top's setup miss comes from
+the ``out_ready`` wire, whose input buffer sat 175 um west of its pin, and the
+slew misses from long port wires on M3. Note that the east-edge outputs leave
+the block with these slow edges. Run 17 moved the port buffers to their pins
+and took M3 out of the east strip and the south centre channel. Built to
+global route on run 15's bank views, that top read +33.1 ps at 1219.5 ps,
++7.3 ps at 1176.5 ps, hold +3.3 ps at FF and no slew or load violation on its
+estimated wires (run 17). It has not been routed or signed off.
+
+Run 17 also rebuilt the bank with a layer RC fitted to run 15's extraction and
+with repair margins for the speed bin. At global route it read +62.9 ps at
+1219.5 ps and +19.9 ps at 1176.5 ps, but hold -27.9 ps at FF on scan links
+between writeback entries. Its detailed route was stopped in its sixth pass
+with 21 violations left, after 4 h 13 min on 11 threads, so run 17 has no
+routed bank. The route of run 15 took about 3 h 14 min on 14 threads, and the
+project's target of one hour is not met.
+
+The speed-bin revision has not been built on frozen databases, because there
+is no netlist freeze yet. Round 1 alone was tried on a copy of run 15's bank.
+It took setup at SS from -43.0 to +5.0 ps by resizing 472 of 27,989 instances
+(1.69%), left the base revision's hold miss of -1.2 ps, and brought the SLVT
+share to 1.68% (run 17). Round 2 was still running at the end of that run.
+Neither revision has been signed off at either level.
+
+Other weaknesses stand in the repository.
+
+* The hash takes a key's bank bits almost only from its three low bytes, so
+  the fourth byte moves a key among one or two banks at most. The rates are
+  met, but the banks spread less evenly than a stronger mix would give. No
+  run has measured the spread.
+* The kit's ``fakeram_256x128`` has no layout. The GDS of both levels holds it
+  as an empty cell, and sign-off treats it as a black box, so the layout
+  checks of runs 15 and 16 do not include the macros.
+* The sign-off configuration plans 34,000 cells for the top, below its 40,870
+  at synthesis (run 16).
+* The specification gives no limit on the skew between the levels. At SS the
+  banks' port registers are clocked 14.6 to 27.0 ps before the mean of the
+  top's port registers (run 16).
+* The specification, section Timing budgets, says that ``rst_n`` meets the
+  40% budget without an exception. The constraints instead bound it to 700 ps
+  with no hold check, as in the table above.
+* The specification, section Floorplan, puts ``u_bank_0`` to ``u_bank_3`` in
+  the lower row. The placement is as described at the top of this document.
+* The bench catches 29 of 30 mutants and 18 of 20 in control logic (run 05).
+  The three survivors change no output port, and *Charcoal-MF Specification*,
+  section Verification, gives the reasons.
+
+*Charcoal-MF Design Review* lists its findings, R1 to R13 and S1 to S4, with
+the answer that the specification or the interface gives to each and the bench
+test, model run or flow run that goes with it.
