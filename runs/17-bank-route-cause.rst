@@ -338,6 +338,17 @@ not comparable with run 15's 14 threads; its processor time is.
      - 44
      - 12 min
      - 0.6 h
+   * - 6
+     - 0 (passes 5 and 6 together)
+     -
+     - 21 at 80% of the pass
+     - 23 min when stopped
+     -
+
+The route was stopped there, 4 h 13 min after it started, to end the round.
+Run 17 therefore has no routed bank: the ECO, the stream, the bank's views,
+its sign-off and the routed-against-estimated figure after the fit are not
+measured, and the build folder holds the bank up to global route.
 
 Speed-bin ECO, first trial
 --------------------------
@@ -359,17 +370,6 @@ The remaining hold miss is the base revision's own. Round 2, which sizes and
 buffers on routed nets with an incremental route, was still running at the
 end of this round, and neither level's ECO revision has been signed off.
 ``signoff validate`` accepts both revision configurations.
-   * - 6
-     - 0 (passes 5 and 6 together)
-     -
-     - 21 at 80% of the pass
-     - 23 min when stopped
-     -
-
-The route was stopped there, 4 h 13 min after it started, to end the round.
-Run 17 therefore has no routed bank: the ECO, the stream, the bank's views,
-its sign-off and the routed-against-estimated figure after the fit are not
-measured, and the build folder holds the bank up to global route.
 
 Not done in this round: a routed bank, any sign-off run, the top on the
 rebuilt bank's views, and a CI run (the bank's CI checks through global

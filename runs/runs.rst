@@ -266,7 +266,7 @@ ps, areas in um² of the core.
    * - 17
      - ``mf_bank``
      - 841ee85, ba616f4
-     - rebuilt from synthesis with the fitted layer RC, density 0.50 and the repair margins; converged route, ECO, GDS
+     - rebuilt from synthesis with the fitted layer RC, density 0.50 and the repair margins; detailed route stopped in its sixth pass
      - +62.9 (global route)
      - +19.9 (global route)
      - 0 (global route)
@@ -285,3 +285,14 @@ ps, areas in um² of the core.
      - 0
      - not routed
      - die 152,670
+   * - 18
+     - ``mf_bank``
+     - 47d5927
+     - run 17's global route routed again on fourteen threads; stopped in the fourth pass by a machine shutdown
+     -
+     -
+     -
+     -
+     - 0
+     - 3,886 router (fourth pass, at 30%)
+     -
