@@ -5,7 +5,7 @@ BANK_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/$(BANK_FLOW)/route_config.mk WORK_HOME=$(abspath $(BANK_DIR)) \
     RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: cts-bank grt-bank route-bank eco-bank final-bank timing-grt-bank timing-final-bank bank-views-routed correlation-bank
+.PHONY: route-markers-bank cts-bank grt-bank route-bank eco-bank final-bank timing-grt-bank timing-final-bank bank-views-routed correlation-bank
 
 $(BANK_STAMPS)/cts.hash: $(BANK_STAMPS)/global_place.hash FORCE
 	$(call write_hash,cat $<; \
@@ -25,8 +25,12 @@ $(BANK_STAMPS)/grt.done: $(BANK_STAMPS)/grt.hash $(BANK_STAMPS)/cts.done
 $(BANK_STAMPS)/route.hash: $(BANK_STAMPS)/grt.hash FORCE
 	$(call write_hash,cat $<; echo "DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)")
 
+# The router writes its markers after every pass (5_route_drc.rpt-N.rpt),
+# with the flow's own arguments otherwise; the reports change no result.
+BANK_ROUTE_REPORTS = DETAILED_ROUTE_ARGS='-verbose 1 -drc_report_iter_step 1'
+
 $(BANK_STAMPS)/route.done: $(BANK_STAMPS)/route.hash $(BANK_STAMPS)/grt.done
-	$(call run_stage,$(BANK_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_stage,$(BANK_ROUTE_ORFS) $(BANK_ROUTE_REPORTS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # timing eco on the routed database, which then stands in for it
 # A route held to its first pass still has its violations, and the ECO waits
@@ -108,3 +112,12 @@ correlation-bank: $(BANK_STAMPS)/eco.done
 	  CORRELATION_COUNT=40 CORRELATION_OUT=$(CORRELATION_DIR)/routed
 	$(CORRELATION) RUN_LOG_NAME_STEM=correlation_grt CORRELATION_ODB=$(abspath $(BANK_RESULTS))/5_1_grt.odb \
 	  CORRELATION_OUT=$(CORRELATION_DIR)/grt
+
+# the router's markers after pass MARKER_PASS by rule, layer and region
+# The die and the two macros' boxes, in um, follow from floorplan.mk and
+# macros.tcl.
+MARKER_PASS ?= 1
+BANK_MARKER_GEOMETRY = 87.588 163.62 0.54,79.056,17.26,163.056 70.328,79.056,87.048,163.056
+
+route-markers-bank:
+	python3 $(BANK_FLOW)/route_markers.py $(BANK_REPORTS)/5_route_drc.rpt-$(MARKER_PASS).rpt $(BANK_MARKER_GEOMETRY)
