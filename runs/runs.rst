@@ -296,3 +296,14 @@ ps, areas in um² of the core.
      - 0
      - 3,886 router (fourth pass, at 30%)
      -
+   * - 19
+     - ``mf_bank``
+     - af97c66
+     - rebuilt from an empty build folder on another machine; converged route in 2 h 4 min on fourteen threads, ECO, GDS, whole sign-off
+     - +62.9 (global route); +27.9 routed; +28.1 at sign-off
+     - +19.9 (global route); -15.1 routed, 35 endpoints
+     - -175.6 (routed)
+     - -27.9 (global route); +1.3 at sign-off
+     - 0
+     - 0 router (8 passes)
+     - cells 5,168 um²
