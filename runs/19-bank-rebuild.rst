@@ -189,7 +189,26 @@ is asked for clusters within 25 um: each entry's 138 registers stand along
 the bank's height, and the tree of each gated clock ends in leaf buffers of
 its fourth level (``clkbuf_4_0`` to ``clkbuf_4_15``) over that height. At the lower
 density the registers stand farther apart than in run 15, whose bank passed
-this check.
+this check. The tree builder's log shows where the leaves come from:
+
+.. code-block:: text
+
+   [INFO CTS-0027] Generating H-Tree topology for net u_writeback.g_entry\[1\].entry_clk.
+   [INFO CTS-0029]  Register sinks will be clustered in groups of up to 20 and with maximum cluster diameter of 25.0 um.
+   [INFO CTS-0025]     Width:  39.5600.
+   [INFO CTS-0026]     Height: 102.9919.
+    Level 4
+       Direction: Horizontal
+       Sinks per sub-region: 9
+       Sub-region size: 9.8900 X 25.7480
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+   [INFO CTS-0101]  Average sink wire length 79.90 um
+
+The H-tree of each gated clock stops at four levels, once a sub-region holds
+fewer than 15 sinks, so each leaf serves a region of about 10 by 26 um
+whatever the cluster diameter asks. The routed leaf nets, with their
+buffers legalized among the read multiplexers of the bank's middle, span up
+to 49 um.
 
 What this run leaves open
 -------------------------

@@ -11,13 +11,13 @@ and the bank partition `mf_bank`, hardened once and placed eight times.
 
 ![The routed top: eight banks in two rows around the spine, with the outputs in the east strip](doc/images/charcoal_mf_routed.png)
 
-The design is not signed off. Both levels were routed to convergence and
-streamed to GDS in runs 15 and 16, and each stayed open on a few picoseconds
-of hold and on slew. Run 17 rebuilds the bank with a layer RC fitted to its
-extraction and with repair margins for the speed bin, and builds the top's
-fixes for its port wires to global route on the previous bank's views. Each
-miss is listed in `signoff/pending`, and the Status section below says what
-is closed and what is open.
+The design is not signed off. Run 19 rebuilt the bank from an empty build
+folder with a layer RC fitted to its extraction and with repair margins for
+the speed bin: its setup, hold and slew now pass at sign-off, and it stays
+open on the clock slew at the writeback entries' leaves. The top was rebuilt
+on that bank's views in the same `make signoff` run. Each miss is listed in
+`signoff/pending`, and the Status section below says what is closed and what
+is open.
 
 ## Targets and results
 
@@ -28,8 +28,11 @@ is closed and what is open.
 | latency, key to candidates | at most 12 cycles | 11 | bench `test=peak`, commit 12637f6 |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | run 05 |
-| bank setup at SS, 1219.5 ps | WNS at least 0 | +0.03 ps at sign-off, after the ECO's 252 swaps; -101.5 ps on the converged route before them | runs 14 and 15 |
-| bank hold at FF | no violation | -1.2 ps, 1 endpoint (-7.5 ps on 5 before the ECO's hold swaps) | runs 14 and 15 |
+| bank setup at SS, 1219.5 ps | WNS at least 0 | +28.1 ps at sign-off; +27.9 ps routed before the ECO, +62.9 ps at global route | run 19, commit af97c66 |
+| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -15.1 ps, 35 endpoints, routed base revision before any speed-bin round | run 19 |
+| bank hold | no violation | +1.3 ps at sign-off, after 11 hold swaps | run 19 |
+| bank clock slew at TT | at most 60 ps | 107.0 ps on 9 of 6,379 clock pins (writeback entries' leaves) | run 19 |
+| bank detailed route | at most 1 h on 14 threads | 2 h 4 min on 14 threads, 8 passes | run 19 |
 | top setup at SS, 1219.5 ps | WNS at least 0 | -10.8 ps at sign-off, 13 endpoints from out_ready; +0.1 ps at global route | run 16 |
 | top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -42.9 ps, 695 endpoints, at global route (run 16); +7.3 ps at global route with the repair margins, on run 15's bank views (run 17, scratch) | runs 16 and 17 |
 | top hold | no violation | -7.3 ps at SS on 1 port path; none at FF | run 16 |
@@ -37,11 +40,11 @@ is closed and what is open.
 | bank partition utilization | 53% | 53.1% placed with scan | run 10 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
-| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels | runs 15 and 16 |
+| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | bank 0% (run 19); top 0% (run 16) | runs 16 and 19 |
 | bank cells | about 24,000 | 25,073 at synthesis | run 10 |
 | top cells of its own | about 17,000 (corrected to about 41,000 by unit in the specification) | 40,870 at synthesis | runs 16 and 17 |
-| static IR drop in a bank | at most 1.0% | 0.29% | run 13 |
-| bank power, workload at TT | | 13.2 mW (10.7 mW in the two SRAMs) | run 13 |
+| static IR drop in a bank | at most 1.0% | 0.30% | run 19 |
+| bank power, workload at TT | | 13.3 mW | run 19 |
 | routing and layout decks | no violation | none at either level (router, deck and LVS pass) | runs 15 and 16 |
 | static IR drop at the top | at most 2.0% | 1.13% on VDD, 0.97% on VSS, fed at the bump positions | run 16 |
 | clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | 55.9 ps; 48.9 ps at SS | run 16 |
@@ -83,6 +86,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`:
 | `make flat-timing`, `make port-skew` | both levels flat in `sta` with each bank copy on its own parasitics, both modes, SS and FF; the clock arrival at the registers on both sides of every bank port |
 | `make flat-timing-grt` | the same flat timing with the top's estimated global-route wires, before its detailed route |
 | `make correlation-bank` | the routed bank's worst paths against its global route, net by net |
+| `make route-markers-bank MARKER_PASS=N` | the bank router's markers after pass N by rule, layer and region, and as a map |
+| `make speedbin-bank-final`, `make speedbin-top-final` | the speed-bin ECO revision at 1176.5 ps: its rounds in `eco/` on the routed databases, each proved equivalent, and its GDS, in folders of its own |
+| `make views` | the hand-off views of both levels and both revisions in `build/views/LEVEL/base` and `build/views/LEVEL/eco`: GDS, LEF, final netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode |
 | `make floorplan-levels` | the bank's utilization, the top's channels and M7 bands, and no signal wire on M7 inside a band |
 | `make rail-feeds` | every row's rails meet the supply straps at least every 10.8 um, at both levels' floorplans |
 | `make bump-sources` | writes the bump feed points of the top's IR-drop analysis into `signoff/charcoal_mf.toml` from the floorplan's M9 straps |
@@ -94,6 +100,9 @@ each level (`make eco-bank`, part of `make final-bank`, and `make eco-top`)
 swaps cells for their twins of another threshold voltage on the routed
 database, which moves no cell and keeps every wire: RVT to LVT for setup and
 for slew, LVT to RVT on short paths for hold.
+
+CI (`.ci/run`, which calls `make ci`) took 29 min 9 s on two threads at
+commit af97c66 with an empty home folder.
 
 `build/` holds every result. It may be a link to a cache folder, and a stage is
 redone when the content of its inputs changes.
@@ -110,7 +119,7 @@ redone when the content of its inputs changes.
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, limits and open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and the integration notes for a chip integrator |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Status
