@@ -223,3 +223,84 @@ What this run leaves open
   target of about 20 ps, and misses 1176.5 ps by 15.1 ps before the ECO.
 - The clock slew at TT on the writeback entries' leaves: the tree of each
   gated clock needs leaves of its own size limit.
+
+Top on the rebuilt bank's views
+-------------------------------
+
+The same ``make signoff NUM_CORES=14`` run went on from the routed bank: the
+bank's views (1 min 20 s), the top's synthesis and floorplan (2 min 22 s),
+and the top to GDS on 14 threads (1 h 36 min 36 s: placement 10 min, clock
+tree 11 min, global route 12 min, detailed route 1 h 2 min, ECO and stream 6
+min), with the fixes of run 17 for its port wires (port buffers at their
+pins, no M3 in the east strip and the south centre channel).
+
+The top's router left 21,635 violations after its first pass, 4,234, 2,878,
+169 and 91 after the next four, and then held at 7 and at 5 until it stopped
+after its 64th pass, 59 min 37 s in all. The five that stay are shorts on M3
+between the M3 obstruction of the east strip and the pin stubs of
+``out_data[272]``, ``[281]``, ``[282]``, ``[283]`` and ``[551]``, at x 392.6
+to 393.1 um, just inside the east edge. The east pins are on M4 at the die
+edge, and the obstruction reaches the edge, so the router had no legal way to
+leave these five pins. The obstruction has to stop short of the edge pins;
+this needs a rebuild of the top from its floorplan.
+
+The ECO made one hold swap; routed setup at SS read +17.4 ps and hold at FF
++2.0 ps with the flow's constraints, and 19 pins stayed over the flow's slew
+limit at SS, which swaps did not mend.
+
+Sign-off of both levels
+-----------------------
+
+With the stale pending rows removed and the record renewed
+(``signoff run signoff/mf_bank.toml --record``), a second run of the bank's
+sign-off gave:
+
+.. code-block:: text
+
+   OPEN  clocks       8 of 10 items passed, 1256 s
+   SIGNOFF OPEN mf_bank (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's sign-off in ``make signoff`` (``-j 11``, 29 min):
+
+.. code-block:: text
+
+   FAIL  slack        30 of 32 items passed, 136 s
+           fail pending/setup/func/SS: nothing fails under the pending row charcoal_mf:slack:setup/func/SS: remove the row
+           fail pending/hold/*: nothing fails under the pending row charcoal_mf:slack:hold/*: remove the row
+   OPEN  electrical   7 of 13 items passed, 132 s
+           fail slew/func/SS: 19 pins over; worst wire19565/A 0.4545 ns (at most 0.32), output527/Y 0.3649 ns (at most 0.32)
+   FAIL  clocks       9 of 10 items passed, 415 s
+           fail port_skew/func/SS/clk: 0.067854 ns (at most 0.060975), u_response_crossbar.u_lane_assembly.slot[0].value_0[61]$_DFF_P_/CLK at 0.7093, mean 0.6414; 1 of 855 port registers over
+   FAIL  routing      4 of 5 items passed, 650 s
+           fail rules/Short/M3: 5 in .../routing/violations.txt: obstruction: and out_data[272] at 392.841 175.827 um, ...
+   OPEN  levels       0 of 1 items passed, 0 s
+   FAIL  record       16 of 18 items passed, 0 s
+   SIGNOFF FAIL charcoal_mf (not signed off): 24 passed; failed: routing, slack, clocks, record; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The top's setup (+26.7 ps at SS) and hold (+2.0 ps) now pass, so the
+pending rows of run 16 for the ``out_ready`` setup miss and the
+``scan_in[18]`` hold miss are removed: the port buffers at their pins closed
+both. Slew fell from 65 pins over 320 ps at SS to 19: ``wire19565``, the
+repeater at the spine's end of the ``scan_in[6]`` wire, which runs 166 um
+from the south edge through the centre channel, sees 454.5 ps, and the rest
+are output wires of up to 123 um from ``BUFx2`` output buffers at the spine
+to the east-edge pins. The port skew misses its limit on one of 855 port
+registers by 6.9 ps. The M3 shorts at five east pins are described above.
+The pending file now lists these three classes of the top with this run's
+figures, and the top's record has not been renewed.
+
+The project's own checks in the same run all passed: four-state simulation,
+SLVT share (0% at both levels), scan shift through both bank chains and all
+20 top chains, flat timing of both levels (functional mode: setup +27.9 ps
+and hold +5.9 ps at SS, hold +0.6 ps at FF; shift mode: hold +32.0 ps at
+SS), port skew, the floorplans and M7 bands, and the rail feeds. The flat
+hold at FF of +0.6 ps is the thinnest margin of the design.
+
+The base revision of both levels, from the bank's synthesis in an empty
+build folder to the end of the top's sign-off and the own checks, took 5 h 10
+min (16:29 to 21:39 on the machine's clock). It ran in three commands: the
+bank to global route, the bank's route to GDS, started by hand 7 min after
+the global route ended, and ``make signoff``, which took up the finished
+bank and went on to the speed-bin steps, which this record does not cover.
+It is therefore not the uninterrupted run from a clean checkout that a
+release needs.

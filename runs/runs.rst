@@ -307,3 +307,14 @@ ps, areas in um² of the core.
      - 0
      - 0 router (8 passes)
      - cells 5,168 um²
+   * - 19
+     - ``charcoal_mf``
+     - af97c66
+     - on the routed bank's views in ``make signoff``: GDS, ECO, whole sign-off, own checks
+     - +17.4 routed; +26.7 at sign-off
+     - not reported
+     -
+     - +2.0 routed; +2.0 at sign-off
+     - 0
+     - 5 router (M3 shorts at east pins, 64 passes)
+     - die 152,670
