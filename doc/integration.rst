@@ -14,10 +14,10 @@ function is defined in *Charcoal-MF Interface* and the design and its budgets
 in *Charcoal-MF Specification*. Run numbers refer to *Charcoal-MF Run Records*.
 
 The design is not signed off, and neither level has a SIGNOFF PASS yet. The
-latest sign-off figures are those of run 15 for the bank (SIGNOFF OPEN, 25
-checks pass, slack and electrical open) and of run 16 for the top (SIGNOFF
-OPEN, 26 checks pass, slack, electrical and levels open). Section Known misses
-lists every open item.
+latest sign-off figures are those of run 19: the bank is SIGNOFF OPEN (28
+checks pass, its clock slew open) and the top SIGNOFF FAIL (24 checks pass;
+routing, port skew and its record failed; slew and the bank's verdict open).
+Section Known misses lists every open item.
 
 .. table:: Outline and measured behaviour
 
@@ -148,8 +148,8 @@ synchronizer are not on a chain. Chain k runs from ``scan_in[k]`` to
    ==============  ================  ===  ==============================================
 
 A shift simulation through all 20 chains of the final netlists passed with no
-mismatch (``make scan-shift-top``, run 16), as did the bank's two chains
-(``make scan-shift-bank``, run 15). Only shift has been simulated. No capture
+mismatch (``make scan-shift-top``, runs 16 and 19), as did the bank's two
+chains (``make scan-shift-bank``, runs 15 and 19). Only shift has been simulated. No capture
 mode is constrained or signed off, and the repository holds no test patterns.
 After shift the engine's state is undefined, and ``rst_n`` must be asserted
 before functional operation.
@@ -199,15 +199,15 @@ their drops add.
    ===============  =======================  =====  ===  ==================================
    level            path                     share  run  measured
    ===============  =======================  =====  ===  ==================================
-   ``mf_bank``      M6 supply pins to cells  1.0%   13   0.29%
-   ``charcoal_mf``  bumps to the bank pins   2.0%   16   1.13% on ``VDD``, 0.97% on ``VSS``
+   ``mf_bank``      M6 supply pins to cells  1.0%   19   0.30%
+   ``charcoal_mf``  bumps to the bank pins   2.0%   19   1.14% on ``VDD``, 0.98% on ``VSS``
    ===============  =======================  =====  ===  ==================================
 
 Both figures are estimates. Each SRAM macro is counted at 3 mW, a figure that
 is not taken from a characterized power view, and the standard-cell power comes
 from the activity of the workload run. Sign-off gave the bank 13.2 mW on the
 workload at TT, 10.7 mW of it in the two macros (run 12, 13.18 mW in runs 13
-and 14). The bank rebuilt in run 17 has not been analysed.
+and 14), and the bank rebuilt in run 19 13.3 mW.
 
 M7 reservation and network-on-chip bands
 ========================================
@@ -307,9 +307,10 @@ The base revision runs at 1219.5 ps (0.82 GHz).
 
 The stages can also be built one at a time (``synth-bank``, ``place-bank``,
 ``cts-bank``, ``grt-bank``, ``route-bank``, and ``synth-top`` to ``route-top``
-likewise). From an empty build folder the bank took 4 h 41 min to GDS on 14
-threads (run 15), and the top 2 h 51 min from its floorplan to GDS on 14
-threads (run 16). No run record shows a complete ``make signoff``.
+likewise). From an empty build folder the bank took 2 h 47 min to GDS, 2 h 6
+min of it in detailed routing on 14 threads, and the top 1 h 37 min from its
+synthesis to GDS on 14 threads (run 19). No run record shows a complete
+``make signoff`` from a clean checkout.
 
 The speed-bin revision runs at 1176.5 ps (0.85 GHz). It is a set of ECO
 rounds on the frozen routed databases of the base revision, with no change of
@@ -356,43 +357,33 @@ Known misses
    ===============  =====================  ======  ==================================================
    level            item                   run     figure
    ===============  =====================  ======  ==================================================
-   ``mf_bank``      hold at FF             14, 15  -1.2 ps on 1 of 13,080 endpoints, the scan link from
-                                                   ``u_insert.rsp_position_q[33]`` into
-                                                   ``u_cache.g_entry[3].entry_row[9]``
-   ``mf_bank``      slew at SS             14, 15  14 pins over 320 ps, worst 394 ps on ``net8046``,
-                                                   a ``BUFx6f`` with 28 loads over about 100 um
-   ``charcoal_mf``  setup at SS            16      -10.8 ps on 13 of 23,254 endpoints, ``out_ready``
-                                                   into ``u_beat_queue.oldest_base_reg``
-   ``charcoal_mf``  hold at SS, both       16      -7.3 ps on 1 endpoint, the port path from
-                    modes                          ``scan_in[18]`` into a return-queue entry of bank 4
-   ``charcoal_mf``  slew at SS             16      65 pins over 320 ps, worst 508 ps on the
-                                                   ``scan_in[13]`` wire, 64 of them ``BUFx2`` output
-                                                   buffers driving east-edge pins up to about 200 um
-   both             flat timing, ``func``  16      setup -0.6 ps at SS on 39 endpoints inside the
-                                                   banks, hold -6.7 ps at FF on 79 endpoints into
-                                                   bank 6
-   ``charcoal_mf``  setup at 1176.5 ps     16      -42.9 ps on 695 endpoints, at global route
+   ``mf_bank``      clock slew at TT       19      107.0 ps against 60 ps on 9 of 6,379 clock pins,
+                                                   the leaves of the writeback entries' gated clocks
+   ``charcoal_mf``  slew at SS             19      19 pins over 320 ps, worst 454.5 ps on the
+                                                   ``scan_in[6]`` wire, the others long output wires
+                                                   from ``BUFx2`` buffers to east-edge pins
+   ``charcoal_mf``  router shorts          19      5 shorts on M3 between the east strip's M3
+                                                   obstruction and the pins of five ``out_data`` bits
+   ``charcoal_mf``  port skew at SS        19      67.9 ps against 61.0 ps on 1 of 855 port registers
    ===============  =====================  ======  ==================================================
 
-The ECO of the base revision makes threshold swaps only. It leaves the
-launching register of the bank's hold miss alone because that register also
-drives an output port, and the slew misses need a stronger or a second driver,
-which a swap cannot give. The top's setup miss comes from
-the ``out_ready`` wire, whose input buffer sat 175 um west of its pin, and the
-slew misses from long port wires on M3. Note that the east-edge outputs leave
-the block with these slow edges. Run 17 moved the port buffers to their pins
-and took M3 out of the east strip and the south centre channel. Built to
-global route on run 15's bank views, that top read +33.1 ps at 1219.5 ps,
-+7.3 ps at 1176.5 ps, hold +3.3 ps at FF and no slew or load violation on its
-estimated wires (run 17). It has not been routed or signed off.
+The ECO of the base revision makes threshold swaps only, so none of these
+can be mended there. The bank's leaves come from the tree builder, whose
+H-tree for each gated clock stops once a region holds fewer than 15
+registers, which leaves regions of about 10 by 26 um along the bank's height.
+The top's slew misses are port wires of 120 to 166 um through the strip and
+the centre channel, which have no rows for a repeater; the east-edge outputs
+leave the block with these slow edges. The shorts come from the strip's M3
+obstruction, which reaches the die edge where the east pins stand on M4. Each
+needs a rebuild of its level: the bank's from its clock tree and the top's
+from its floorplan.
 
-Run 17 also rebuilt the bank with a layer RC fitted to run 15's extraction and
-with repair margins for the speed bin. At global route it read +62.9 ps at
-1219.5 ps and +19.9 ps at 1176.5 ps, but hold -27.9 ps at FF on scan links
-between writeback entries. Its detailed route was stopped in its sixth pass
-with 21 violations left, after 4 h 13 min on 11 threads, so run 17 has no
-routed bank. The route of run 15 took about 3 h 14 min on 14 threads, and the
-project's target of one hour is not met.
+Run 17 moved the top's port buffers to their pins and took M3 out of the east
+strip and the south centre channel; in run 19 neither the setup miss on
+``out_ready`` nor the port hold miss of run 16 remains. Flat timing of both levels
+passes in both modes at SS and FF in run 19; the thinnest margin is hold at
+FF, +0.6 ps. The bank's detailed route took 2 h 4 min on 14 threads in run
+19, against the project's target of one hour.
 
 The speed-bin revision has not been built on frozen databases, because there
 is no netlist freeze yet. Round 1 alone was tried on a copy of run 15's bank.
