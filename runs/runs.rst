@@ -318,3 +318,14 @@ ps, areas in um² of the core.
      - 0
      - 5 router (M3 shorts at east pins, 64 passes)
      - die 152,670
+   * - 20
+     - ``mf_bank`` (speed-bin revision)
+     - 4a0af09
+     - speed-bin rounds on run 19's routed bank, not frozen: 48 swaps (0.16%), GDS, whole sign-off
+     -
+     - -14.9 before the rounds; +5.2 after round 1
+     - 0 after round 1
+     - +1.3
+     - 0
+     - 0 router
+     - 48 of 30,188 instances touched

@@ -73,6 +73,9 @@ max = 4.99999
 
 # bump feed points, those of the base revision, whose outline and grid the ECO keeps
 [power]
+# the workload at the revision's period, which the bench takes from the
+# first period_ns on its command line
+workload = "test=workload +period_ns=1.1765"
 # VDD: 64 bumps, 320 points
 sources.VDD = [
   ["M9", 18.432, 26.386],

@@ -68,3 +68,8 @@ max = 1.1765
 figure = "touched_pct"
 value = "100 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed + 2)"
 max = 4.99999
+
+# the workload at the revision's period, which the bench takes from the
+# first period_ns on its command line
+[power]
+workload = "test=workload +period_ns=1.1765"

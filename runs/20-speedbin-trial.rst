@@ -1,0 +1,93 @@
+Speed-bin ECO on the databases of run 19, a trial
+=================================================
+
+``make signoff`` of run 19 went on, after the base revision's sign-off runs,
+to the speed-bin revision's steps (commit 4a0af09). Their rounds started from
+the routed bank of run 19. No netlist freeze has been declared, so these
+rounds try the scripts in ``eco/`` on a database that is not frozen, and they
+do not count as the recorded rounds of a release.
+
+Rounds
+------
+
+.. list-table:: Speed-bin ECO rounds at 1176.5 ps, functional mode, SS setup and FF hold
+   :header-rows: 1
+
+   * - level
+     - round
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS at FF (ps)
+     - added, resized, moved
+     - share of instances
+     - equivalence
+     - verdict
+     - wall time
+   * - ``mf_bank``
+     - 0 (base revision of run 19)
+     - -14.9, 36 endpoints
+     - -180.2
+     - +1.3
+     - 0, 0, 0
+     - 0%
+     -
+     -
+     -
+   * - ``mf_bank``
+     - 1 (threshold swaps)
+     - +5.2
+     - 0
+     - +1.3
+     - 0, 48, 0
+     - 0.16% of 30,188
+     - pass (sign-off ``equiv``)
+     - see below
+     - 19 min 33 s for rounds 1 and 2 and the stream
+   * - ``mf_bank``
+     - 2 (sizing and buffers)
+     - +5.2
+     - 0
+     - +1.3
+     - nothing to repair
+     - 0.16%
+     - pass
+     - see below
+     - in the above
+
+Round 1 swapped 48 cells, SLVT among them (0.16% of the standard cells), and
+met setup with no slew pin over its limit and no hold miss. Round 2 found
+nothing to repair and wrote the database as it read it:
+
+.. code-block:: text
+
+   [INFO FLW-0983] round 1 func: period 1176.5 ps, 0 setup and 0 hold endpoints failing
+   [INFO FLW-0983] round 1: 0 added, 48 resized, 0 moved, 0 removed, 48 of 30188 instances (0.16%), SLVT 0.16% of standard cells
+   [INFO FLW-0985] ECO round 2: nothing to repair, the database is written as read.
+
+Shift mode passed in every round (hold +11.3 ps at FF).
+
+Sign-off of the bank's revision
+-------------------------------
+
+``signoff run signoff/mf_bank_eco.toml -j 12 --out build/signoff/mf_bank_eco``,
+a step of the same run:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 111 s
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  frozen       5 of 5 items passed, 138 s
+   FAIL  clocks       8 of 10 items passed, 237 s
+           fail slew/func/TT: 107.01 ps (at most 60), u_writeback.g_entry[1].entry_row[22]$_DFF_P_/CLK; 9 of 6379 pins over
+   FAIL  power        2 of 3 items passed, 453 s
+           fail period/clk: the workload test=workload runs clk at 1.22 ns, and the mode func signs it off at 1.1765 ns; pass the bench that period in power.workload
+   SIGNOFF FAIL mf_bank_eco (not signed off): 26 passed; failed: power, ir, clocks, record; not applicable: antenna, rebuilt, levels, faults
+
+Setup and hold at 1176.5 ps, equivalence to the base revision's synthesized
+netlist and the frozen logic, ports, pins, pin order and outline all pass.
+The clock slew is the base revision's, which the swaps leave as it is. Power
+and IR drop failed because the revision's configuration ran the workload at
+the base period; both revision configurations now pass the bench the
+revision's period. The record of the revision has not been written yet.
+
+The top's rounds were running at the end of this record.
