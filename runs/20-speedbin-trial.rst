@@ -90,4 +90,26 @@ and IR drop failed because the revision's configuration ran the workload at
 the base period; both revision configurations now pass the bench the
 revision's period. The record of the revision has not been written yet.
 
-The top's rounds were running at the end of this record.
+Top
+---
+
+The top's rounds ran on the views of the bank's revision and on the routed
+top of run 19. Round 1 swapped 2 of 50,264 instances and met setup at
+1176.5 ps (+6.9 ps at SS, hold +2.0 ps at FF, shift mode passing), with the
+base revision's 19 slew pins still over their limit. Round 2 then buffered
+the long port wires against slew and failed in legalization:
+
+.. code-block:: text
+
+   [INFO FLW-0972] ECO round 2 repaired, estimated: setup WNS 27.7 ps, TNS 0.0 ps at slow, hold WNS 5.6 ps at slow and 2.0 ps at fast, 22:20:00
+   [INFO FLW-0986] ECO round 2: 30 cells added or resized, 32 changes since the frozen database.
+   [INFO DPL-0034] Detailed placement failed on the following 24 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 24 repeaters (``wire20821`` to ``wire20844``) sit on the port wires in
+the east strip and the south centre channel, which have no rows, as the
+base revision's slew row in ``signoff/pending`` says. Round 2 has to keep its
+repeaters to the spine's rows, or leave these wires to a floorplan change of
+the base revision. ``make signoff`` therefore stopped the speed-bin chain at
+the top's ECO: the top's revision, its sign-off, the revision's flat timing
+and port skew, and the hand-off views were not built.
