@@ -60,6 +60,18 @@ set antennas_before [check_antennas]
 # Pin swaps are left out because they rewire a cell without changing it, and
 # buffers are only added, never removed, so that every change shows as an
 # added, resized or moved cell.
+# Port wires are left as they are. At the top they cross the east strip and
+# the south centre channel, which have no rows, so a repeater on them cannot
+# be legalized (run 20); their slew belongs to the base revision's floorplan.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+    lappend port_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $port_nets
+utl::info FLW 963 "ECO round $round: [llength $port_nets] port nets kept as they are."
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -173,6 +185,16 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 986 "ECO round $round: [dict size $nets] nets of changed cells and $unwired nets in all routed again."
+
+# A repair that changed nothing leaves nothing to route: the detailed router
+# fails on a design without guides (DRT-0626, run 20), so the database is
+# written as read.
+if { [dict size $changed] == 0 && $unwired == 0 } {
+  utl::info FLW 985 "ECO round $round: the repair changed no cell, the database is written as read."
+  write_db $::env(ECO_OUTPUT)
+  write_sdc -no_timestamp $::env(ECO_SDC_OUT)
+  exit
+}
 
 # Every net that keeps its wires loses its guides. The incremental global
 # route starts from a full one and leaves guides on every net, and with them
