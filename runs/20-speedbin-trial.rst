@@ -108,8 +108,78 @@ the long port wires against slew and failed in legalization:
 
 The 24 repeaters (``wire20821`` to ``wire20844``) sit on the port wires in
 the east strip and the south centre channel, which have no rows, as the
-base revision's slew row in ``signoff/pending`` says. Round 2 has to keep its
-repeaters to the spine's rows, or leave these wires to a floorplan change of
-the base revision. ``make signoff`` therefore stopped the speed-bin chain at
-the top's ECO: the top's revision, its sign-off, the revision's flat timing
-and port skew, and the hand-off views were not built.
+base revision's slew row in ``signoff/pending`` says. ``make signoff``
+therefore stopped the speed-bin chain at the top's ECO: 17 steps passed and
+10 failed or were not run, in 2 h 54 min from the finished bank's GDS.
+
+Round 2 now keeps the port wires as they are (FLW-0963, 736 port nets at the
+top), since their slew belongs to the base revision's floorplan, and writes
+the database as read when its repair changed no cell; the first try of that
+left the detailed router without guides (DRT-0626). Run again by hand
+(``make speedbin-top-final NUM_CORES=14``, commit c39cce4), the bank's round
+2 again found nothing to repair and the top's changed no cell:
+
+.. code-block:: text
+
+   [INFO FLW-0963] ECO round 2: 736 port nets kept as they are.
+   [INFO FLW-0985] ECO round 2: the repair changed no cell, the database is written as read.
+   [INFO FLW-0983] round 2 func: period 1176.5 ps, 0 setup and 0 hold endpoints failing
+   [INFO FLW-0983] round 2 func: 19 pins over the slew limit at slow
+   [INFO FLW-0983] round 2: 0 added, 2 resized, 0 moved, 0 removed, 2 of 50264 instances (0.00%), SLVT 0.00% of standard cells
+
+.. list-table:: The top's rounds at 1176.5 ps
+   :header-rows: 1
+
+   * - round
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - added, resized, moved
+     - share of instances
+     - slew pins over at SS
+   * - 1 (threshold swaps)
+     - +6.9
+     - +2.0
+     - 0, 2, 0
+     - 2 of 50,264
+     - 19
+   * - 2 (sizing and buffers, port wires kept)
+     - +7.1
+     - +2.0
+     - 0, 2, 0 since the frozen database
+     - 2 of 50,264
+     - 19
+
+The bank's revision configuration, run again with ``--only power,ir`` after
+the workload fix, passed both: 13.54 mW at 1176.5 ps.
+
+Checks of the revision
+----------------------
+
+Flat timing of both revisions' databases at 1176.5 ps (``make
+speedbin-parasitics speedbin-flat-timing``) passed in both modes: functional
+setup +4.0 ps and hold +5.9 ps at SS, hold +0.6 ps at FF, shift hold +32.0 ps
+at SS. The paths from the top's input ports alone read -18.3 ps at SS; the
+check does not judge them, since their budgets belong to the top's own
+sign-off.
+
+``make views NUM_CORES=1`` wrote, in 9 min 1 s, for each of ``mf_bank`` and
+``charcoal_mf`` in ``build/views/LEVEL/base`` and ``build/views/LEVEL/eco``:
+the GDS, the LEF, the final netlist, Liberty at SS, TT and FF
+(``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``), SPEF for each
+corner and the SDC of ``func`` and ``shift``. The revision's LEF of each level
+agreed with the base one outside the obstructions and replaced it.
+The speed-bin port skew check (``make speedbin-port-skew``) passed as well.
+
+With the workload fixed, the bank's revision was signed off again with
+``--record`` (``signoff run signoff/mf_bank_eco.toml -j 4 --record``):
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 614 s
+           fail slew/func/TT: 107.01 ps (at most 60), u_writeback.g_entry[1].entry_row[22]$_DFF_P_/CLK; 9 of 6379 pins over
+   SIGNOFF FAIL mf_bank_eco (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+Only the base revision's clock slew fails; the pending file now lists it for
+the revision too, with the top revision's slew, shorts and port skew, which
+its rounds keep from the base revision.
+

@@ -30,3 +30,19 @@ mf_bank,setup_slack_ns,0.028102
 mf_bank,synth_cells,25073
 mf_bank,timed_endpoints,26370
 mf_bank,wire_length_um,412166
+mf_bank_eco,bench_latency_cycles,11
+mf_bank_eco,bench_peak_positions_per_cycle,8
+mf_bank_eco,bench_workload_positions_per_cycle,4.643
+mf_bank_eco,cell_area_um2,5168.25
+mf_bank_eco,core_area_um2,14061
+mf_bank_eco,die_area_um2,14331.1
+mf_bank_eco,excepted_endpoints,0
+mf_bank_eco,exceptions,2
+mf_bank_eco,hold_slack_ns,0.00126
+mf_bank_eco,period_ns,1.1765
+mf_bank_eco,power_mw,13.5367
+mf_bank_eco,setup_slack_ns,0.005188
+mf_bank_eco,synth_cells,25073
+mf_bank_eco,timed_endpoints,26370
+mf_bank_eco,touched_pct,0.159004
+mf_bank_eco,wire_length_um,412166

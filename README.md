@@ -32,12 +32,12 @@ is open.
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | run 05 |
 | bank setup at SS, 1219.5 ps | WNS at least 0 | +28.1 ps at sign-off; +27.9 ps routed before the ECO, +62.9 ps at global route | run 19, commit af97c66 |
-| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -15.1 ps, 35 endpoints, routed base revision before any speed-bin round | run 19 |
+| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -15.1 ps, 35 endpoints, routed base revision (run 19); +5.2 ps after 48 swaps, 0.16% of instances, on a database that is not frozen (run 20) | runs 19 and 20 |
 | bank hold | no violation | +1.3 ps at sign-off, after 11 hold swaps | run 19 |
 | bank clock slew at TT | at most 60 ps | 107.0 ps on 9 of 6,379 clock pins (writeback entries' leaves) | run 19 |
 | bank detailed route | at most 1 h on 14 threads | 2 h 4 min on 14 threads, 8 passes | run 19 |
 | top setup at SS, 1219.5 ps | WNS at least 0 | +26.7 ps at sign-off | run 19, commit af97c66 |
-| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | +7.3 ps at global route with the repair margins, on run 15's bank views (run 17, scratch); not reported on the routed top of run 19 | run 17 |
+| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | +7.1 ps after 2 swaps on run 19's routed top, not frozen; flat timing of both revisions +4.0 ps | run 20 |
 | top hold | no violation | +2.0 ps at sign-off | run 19 |
 | top slew at SS | at most 320 ps | 19 pins over, worst 454.5 ps on the scan_in[6] wire (65 pins, 508 ps in run 16) | run 19 |
 | flat timing, both levels | no violation | func: setup +27.9 ps and hold +5.9 ps at SS, hold +0.6 ps at FF; shift: hold +32.0 ps at SS | run 19 |
@@ -167,7 +167,12 @@ Open:
   revision of both levels took 5 h 10 min from an empty build folder in run
   19, run as three commands.
 - The speed-bin ECO has not been run on frozen databases, since there is no
-  netlist freeze yet, and no revision has been released.
+  netlist freeze yet, and no revision has been released. Tried on run 19's
+  routed databases (run 20), round 1 met 1176.5 ps at both levels with 48
+  swaps in the bank (0.16% of its instances) and 2 at the top; the bank's
+  revision passes its sign-off but for the base revision's clock slew, and
+  flat timing of both revisions passes at 1176.5 ps. `make views` wrote all
+  views of both levels and both revisions in 9 min.
 - The hash takes a key's bank bits almost only from its three low bytes, so the
   fourth byte moves a key among one or two banks at most. The rates are met, but
   the banks spread less evenly than a stronger mix would give.
