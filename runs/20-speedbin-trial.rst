@@ -183,3 +183,27 @@ Only the base revision's clock slew fails; the pending file now lists it for
 the revision too, with the top revision's slew, shorts and port skew, which
 its rounds keep from the base revision.
 
+
+The top's revision was signed off at the same time
+(``signoff run signoff/charcoal_mf_eco.toml -j 8``, 41 min):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  slack        30 of 30 items passed, 159 s
+   PASS  frozen       5 of 5 items passed, 244 s
+   ERROR power        0 of 1 items passed, 487 s
+           error run: macro.report: there is no file build/signoff/mf_bank_eco/report.json
+   ERROR levels       0 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for charcoal_mf_eco: run once with --record, and commit it
+   SIGNOFF FAIL charcoal_mf_eco (not signed off): 24 passed; failed: routing, power, ir, clocks, electrical, levels, record; not applicable: antenna, rebuilt, faults
+
+Setup at 1176.5 ps (+9.5 ps), hold (+2.0 ps), equivalence to the base
+revision's synthesized netlist, the frozen logic, ports, pins, pin order and
+outline, the layout deck and LVS pass. Power, IR drop and the levels check
+could not run: they read the bank revision's report, which the bank's run,
+started beside it, had emptied. That was a fault of this run's schedule, not
+of the design, and ``make signoff`` orders the two runs. The top revision's
+record has not been written. Electrical, clocks and routing fail on the base
+revision's misses.
