@@ -10,9 +10,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 
-# Only the clock from the pin gets a tree. The clock gates' copies each
-# clock a 20 um part of their registers directly (clock_gate_copies.tcl),
-# and a tree below each put three buffers per copy at the same few places.
+# Only the clock from the pin gets a tree. Each copy of a clock gate clocks
+# at most 8 of its registers, all within 20 um, directly
+# (clock_gate_copies.tcl); a tree below each copy put three buffers per copy
+# at the same few places.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -clk_nets clk
 
