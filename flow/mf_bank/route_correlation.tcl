@@ -3,9 +3,8 @@
 # with the flow's wire estimate, or the routed one with its extracted SPEF and
 # the global router's guides beside it. The routed session picks the worst
 # endpoints and writes them out; the other reports the same endpoints, so
-# that the two reports can be joined by endpoint and by net
-# (scripts/route_correlation.py). Nothing is changed or written to the
-# database.
+# that the two reports can be read side by side, endpoint by endpoint and
+# net by net. Nothing is changed or written to the database.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CORRELATION_ODB)
