@@ -629,10 +629,15 @@ bank leaf whose registers still span more than 20 um in either direction is
 split into parts of at most 20 by 20 um, each with its own copy of the leaf
 buffer on the same net.
 
-At the top, a clock gate or leaf buffer whose port registers are clocked
-more than 46 ps (5% of the period less 15 ps) from the registers' mean at SS
-is fed one level higher in the tree, or one buffer later, before timing
-repair.
+At the top, a register or clock gate more than 30 um from the buffer that
+clocks it gets a copy of that buffer beside it, fed from the same net, one
+copy for each group of such sinks within 20 by 20 um. A clock gate or leaf
+buffer whose port registers are clocked more than 31 ps (5% of the period
+less 30 ps) from the registers' mean at SS is then fed one level higher in
+the tree, or one buffer later, before timing repair. At 46 ps (15 ps inside
+the limit), sign-off read 21 output registers up to 62.6 ps from the mean,
+at least 16.6 ps further than the estimate after the tree had put them (run
+23).
 
 The design is fully scanned with ``SDFH`` flops, which have only an inverted
 output, so a chain may invert its data. Bank k carries chains 2k and 2k+1, and
@@ -870,7 +875,9 @@ extracted (run 15). The estimates now use a layer RC fitted to that extraction
 that its long wires no longer detour through a congested column. The measured
 difference of the rebuilt levels replaces the 20 ps once they are routed.
 
-Hold is repaired to 6 ps beyond the hold uncertainty inside each level. Inputs
+Hold is repaired to 6 ps beyond the hold uncertainty inside the bank and to
+12 ps at the top, where flat timing read a path into bank 1 0.1 ps short at
+FF with 6 ps (run 23). Inputs
 are repaired as if launched 12 ps early at both levels, in the flow's
 constraints only: flat timing read the paths from the top's registers into a
 bank up to 12.7 ps worse than the top's repair saw on the bank's timing view,

@@ -11,9 +11,11 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 
 # trunk to the banks and repair after the tree
-# Hold is repaired to 6 ps beyond the SDC's hold uncertainty, the margin that
-# flat timing needs across the bank boundary.
-export HOLD_SLACK_MARGIN = 6
+# Hold is repaired to 12 ps beyond the SDC's hold uncertainty, the margin that
+# flat timing needs across the bank boundary: at 6 ps, flat timing read -0.1
+# ps at FF from a request register into bank 1 (run 23), and +0.6 ps in run
+# 19.
+export HOLD_SLACK_MARGIN = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_repair.tcl

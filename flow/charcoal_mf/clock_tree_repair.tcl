@@ -22,6 +22,15 @@ proc ::top_clock_net { block name } {
   return $net
 }
 
+proc ::top_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc ::top_register_mean { } {
   set cells [concat [get_cells -filter "ref_name =~ SDFH*" *] [get_cells -filter "ref_name =~ DFFHQN*" *]]
   set pins [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
@@ -78,6 +87,79 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 944 "Clock buffers: $far of $placed over 20 um from the centroid of their loads."
+
+# registers far from their clock buffer
+# The tree builder hangs a register that lies apart from its cluster on a
+# buffer up to 115 um away, and on the upper levels beside the buffers below:
+# u_request_crossbar.bank[1].valid hung on a level-2 buffer 115 um off and
+# took 133 ps of clock slew at TT, against 60 ps (run 23). Registers and
+# clock gates more than 30 um from their buffer are cut into parts of at
+# most 20 um along each axis, and each part gets a copy of that buffer at
+# its centroid, fed from the buffer's own input, so that it stays at the
+# same depth of the tree.
+source [file join $::env(TOP_FLOW_DIR) .. mf_bank clock_parts.tcl]
+set far_limit [expr { 30 * $dbu }]
+set part_limit [expr { 20 * $dbu }]
+set far_sinks 0
+set far_buffers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [top_net_driver $net]
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  if { $input eq "NULL" } {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![regexp {^(SDFH|DFFHQN|ICG)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if { [llength $sinks] == 0 } {
+    continue
+  }
+  set number 0
+  foreach column [bank_split_axis $sinks 1 $part_limit] {
+    foreach part [bank_split_axis $column 2 $part_limit] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $part {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set part_net [top_clock_net $block "[$net getName]_far$number"]
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $part_net
+        incr far_sinks
+      }
+      top_clock_buffer $block [[$driver getMaster] getName] "[$driver getName]_far$number" \
+        [expr { $sum_x / [llength $part] }] [expr { $sum_y / [llength $part] }] $input $part_net
+      incr far_buffers
+      incr number
+    }
+  }
+}
+if { $far_buffers } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 969 "$far_sinks clock sinks over 30 um from their buffer, $far_buffers buffers added beside them."
 
 # bank insertion delay
 # The slow view's clock-tree arc gives the latency from the bank's clk pin
@@ -247,10 +329,13 @@ if { $skewed } {
 # Registers on port paths must be clocked within 5% of the period of the
 # registers' mean at every corner. A gated subtree two buffer levels deep
 # clocked one output register 67.9 ps after the mean at SS, against 61.0 ps
-# (run 19). A port register more than 15 ps inside that limit moves its
+# (run 19). A port register more than 30 ps inside that limit moves its
 # clock gate, or its leaf buffer where it has no gate: a late one is fed from
 # one level higher in the tree, an early one through a delay buffer. A gate
-# that enable timing delayed above is left as it is.
+# that enable timing delayed above is left as it is. With 15 ps inside, the
+# routed and extracted top read 21 output registers up to 62.6 ps from the
+# mean at SS, against 61.0 ps, that this estimate had put within 46 ps (run
+# 23).
 proc ::top_clock_input { inst } {
   foreach name {CLK A} {
     set iterm [$inst findITerm $name]
@@ -261,17 +346,8 @@ proc ::top_clock_input { inst } {
   return ""
 }
 
-proc ::top_net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 set_case_analysis 0 [get_ports test_mode]
-set limit [expr { 0.05 * [get_property [get_clocks clk] period] - 15.0 }]
+set limit [expr { 0.05 * [get_property [get_clocks clk] period] - 30.0 }]
 set mean [top_register_mean]
 set port_registers {}
 foreach path [find_timing_paths -from [get_ports {rst_n in_valid in_data[*] out_ready}] \

@@ -54,7 +54,8 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
 	$(call write_hash,cat $<; \
 	  sha256sum $(TOP_FLOW)/route_config.mk $(TOP_FLOW)/clock_tree.mk $(TOP_FLOW)/scan_chains.tcl \
-	    $(TOP_FLOW)/clock_tree_prepare.tcl $(TOP_FLOW)/clock_tree_repair.tcl $(BANK_FLOW)/clock_gates.tcl)
+	    $(TOP_FLOW)/clock_tree_prepare.tcl $(TOP_FLOW)/clock_tree_repair.tcl $(BANK_FLOW)/clock_gates.tcl \
+	    $(BANK_FLOW)/clock_parts.tcl)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 	$(call run_stage,$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts)
