@@ -351,3 +351,25 @@ ps, areas in um² of the core.
      - 0
      - 54 router (pass 17)
      - die 152,670
+   * - 23
+     - ``mf_bank``
+     - 9df5970
+     - closing run, ``make signoff`` from a clean checkout and an empty build folder (3 h 44 min in all): GDS, whole sign-off: SIGNOFF PASS; speed-bin revision 3 swaps (0.01%): SIGNOFF PASS
+     - +17.6 at sign-off
+     - -25.4 before the rounds; +6.9 after round 1
+     - 0 after round 1
+     - +6.0 at sign-off
+     - 0
+     - 0 router (7 passes)
+     - cells 5,324 um²
+   * - 23
+     - ``charcoal_mf``
+     - 9df5970
+     - closing run: GDS, whole sign-off: SIGNOFF FAIL on clock slew (7 pins) and port skew (21 registers); slew and shorts closed; flat hold -0.1 ps at FF; speed-bin revision unchanged, SIGNOFF FAIL on the same items
+     - +63.6 at sign-off
+     - +23.0 routed, no change needed
+     - 0
+     - +2.4 at sign-off
+     - 0
+     - 0 router (6 passes)
+     - die 152,670
