@@ -11,15 +11,14 @@ and the bank partition `mf_bank`, hardened once and placed eight times.
 
 ![The routed top: eight banks in two rows around the spine, with the outputs in the east strip](doc/images/charcoal_mf_routed.png)
 
-The design is not signed off. The bank is: in run 21 each of its clock
-gates was copied once for every 8 of its registers, so that no gated clock
-needs a tree across the bank, and `mf_bank` gave SIGNOFF PASS, with its
-detailed route down from 2 h 4 min to 15 min on 14 threads. The top was last
-signed off in run 19 on the earlier bank, where it stayed open on slew at its
-long port wires, on one register's port skew and on five routing shorts at
-its east pins; its fixes for those are in the flow but have not been through
-a sign-off run yet. Each miss is listed in `signoff/pending`, and the Status
-section below says what is closed and what is open.
+The design is not signed off. Run 23, one `make signoff` from a clean
+checkout with an empty build folder at commit 9df5970, took 3 h 44 min on 14
+threads and gave SIGNOFF PASS for the bank `mf_bank` and for its speed-bin
+revision; the top `charcoal_mf` and its revision failed only on clock slew
+(7 clock pins over 60 ps at TT) and port skew (21 port registers over 5% of
+the period at SS), and flat timing missed hold by 0.1 ps at FF on one path.
+The fixes for those three are in commit 83c6204 and are being judged in run
+24; the Status section below says what is closed and what is open.
 
 ## Targets and results
 
@@ -29,30 +28,32 @@ section below says what is closed and what is open.
 | workload rate | at least 4.0 positions per cycle | 4.643 | bench `test=workload`, commit 12637f6 |
 | latency, key to candidates | at most 12 cycles | 11 | bench `test=peak`, commit 12637f6 |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30, 18 of 20 (run 19); bank 30 of 30, 18 of 20 | runs 19 and 21 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30, 18 of 20 in control logic; bank 30 of 30, 18 of 20 | run 23 |
 | bank setup at SS, 1219.5 ps | WNS at least 0 | +17.6 ps at sign-off; +18.3 ps routed, +64.1 ps at global route | run 21, commit 2bd339c |
-| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -24.7 ps, TNS -373.8 ps, 24 endpoints, routed base revision (run 21); on run 19's bank +5.2 ps after 48 swaps, 0.16% of instances, on a database that is not frozen (run 20) | runs 20 and 21 |
+| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -25.4 ps, TNS -387.2 ps, 24 endpoints before the rounds; +6.9 ps after 3 swaps in round 1, 0.01% of instances, not frozen | run 23, commit 9df5970 |
 | bank hold | no violation | +6.0 ps at sign-off, after 14 hold swaps | run 21 |
 | bank clock slew at TT | at most 60 ps | 43.8 ps (107.0 ps in run 19) | run 21 |
 | bank detailed route | at most 1 h on 14 threads | 15 min 4 s on 14 threads, 7 passes (2 h 4 min in run 19) | run 21 |
-| top setup at SS, 1219.5 ps | WNS at least 0 | +26.7 ps at sign-off | run 19, commit af97c66 |
-| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | +7.1 ps after 2 swaps on run 19's routed top, not frozen; flat timing of both revisions +4.0 ps | run 20 |
-| top hold | no violation | +2.0 ps at sign-off | run 19 |
-| top slew at SS | at most 320 ps | 19 pins over, worst 454.5 ps on the scan_in[6] wire (65 pins, 508 ps in run 16) | run 19 |
-| flat timing, both levels | no violation | func: setup +27.9 ps and hold +5.9 ps at SS, hold +0.6 ps at FF; shift: hold +32.0 ps at SS | run 19 |
+| top setup at SS, 1219.5 ps | WNS at least 0 | +63.6 ps at sign-off | run 23, commit 9df5970 |
+| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | +23.0 ps routed, no change needed; sign-off setup +23.0 ps | run 23 |
+| top hold | no violation | +2.4 ps at sign-off | run 23 |
+| top slew at SS | at most 320 ps | no pin over (19 pins, 454.5 ps in run 19) | run 23 |
+| flat timing, both levels | no violation | func: setup +18.8 ps and hold +4.1 ps at SS, hold -0.1 ps at FF on 1 path (miss); shift: hold +31.9 ps at SS, +8.9 ps at FF; at 1176.5 ps setup +7.5 ps | run 23 |
 | bank partition utilization | 53% | 53.1% placed with scan | run 10 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
-| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | bank 0% (run 19); top 0% (run 16) | runs 16 and 19 |
+| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels; bank revision 0.01% | run 23 |
 | bank cells | about 24,000 | 25,073 at synthesis | run 10 |
 | top cells of its own | about 17,000 (corrected to about 41,000 by unit in the specification) | 40,870 at synthesis | runs 16 and 17 |
 | static IR drop in a bank | at most 1.0% | 0.30% | run 21 |
-| bank power, workload at TT | | 15.9 mW | run 21 |
-| routing and layout decks | no violation | bank none (run 21); top 5 router shorts on M3 at east pins (run 19); deck and LVS pass at both levels | runs 19 and 21 |
-| static IR drop at the top | at most 2.0% | 1.14% on VDD, 0.98% on VSS, fed at the bump positions | run 19 |
-| clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | 52.8 ps; port skew 67.9 ps at SS on 1 of 855 port registers (limit 61.0 ps), 50.0 ps at TT | run 19 |
-| scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 19 |
-| sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks pass, run 21); top SIGNOFF FAIL in run 19 (24 pass; routing, port skew and its record failed; slew and the bank's verdict open), not yet run on the bank of run 21 | runs 19 and 21 |
+| bank power, workload at TT | | 15.9 mW | runs 21 and 23 |
+| top power, workload at TT | | 138.8 mW | run 23 |
+| routing and layout decks | no violation | none at either level; deck and LVS pass at both levels | run 23 |
+| static IR drop at the top | at most 2.0% | 1.36% (9.5 mV), fed at the bump positions | run 23 |
+| clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | 133.3 ps on 7 pins (miss); port skew 62.6 ps at SS on 21 of 855 port registers (limit 61.0 ps; 58.8 ps and 49 registers in the revision) (miss) | run 23 |
+| scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 23 |
+| `make signoff` from a clean checkout | at most 6 h | 3 h 44 min 17 s on 14 threads | run 23 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `mf_bank` and `mf_bank_eco` SIGNOFF PASS; `charcoal_mf` and `charcoal_mf_eco` SIGNOFF FAIL on clocks only | run 23, commit 9df5970 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed and routed
@@ -132,49 +133,41 @@ Closed: specification, interface and design review, the two protocol models,
 the reference model, the RTL of both levels (frozen), the testbench with eleven
 runs, coverage and the mutant check, constraints of both levels and both modes,
 scan chains of both levels stitched a clock leaf at a time, clock trees of both
-levels, the routed bank views, the hand-off view targets (`make views`, not
-yet run), the integration notes, and the own checks (four-state simulation,
-SLVT share, scan shift of all chains, flat timing, port skew, floorplans and
-the M7 bands, rail feeds), all of which pass on the layouts of run 19, and
-the bank's of them again on the bank of run 21.
+levels, the routed bank views, the hand-off views (`make views`), the
+integration notes, and the own checks (four-state simulation, SLVT share,
+scan shift of all chains, flat timing, port skew, floorplans and the M7 bands,
+rail feeds).
 
-Run 19 rebuilt both levels from an empty build folder, and run 21 rebuilt
-the bank from its placement (records in `runs/`):
+Run 23 (record in `runs/`) was one `make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, at
+commit 9df5970, in 3 h 44 min 17 s:
 
-- Bank (run 21): SIGNOFF PASS. Each clock gate is copied once for every 8
-  of its registers within 20 um and clocks them with no tree below it, since
-  the 46 entry gates' trees had stacked their trunks in the bank's middle.
-  Clock slew at TT is 43.8 ps (107.0 ps before), setup +17.6 ps, hold
-  +6.0 ps, and the detailed route converged in 7 passes, 15 min on 14
-  threads (2 h 4 min before).
-- Top (run 19, on the earlier bank): setup +26.7 ps and hold +2.0 ps;
-  SIGNOFF FAIL on five router shorts at east pins, one port register's skew
-  (67.9 against 61.0 ps at SS) and its record; slew open on 19 pins of long
-  port wires. The flow now stops the strip's M3 obstruction 1 um short of the
-  east edge, drives long output wires with stronger port buffers, routes the
-  south inputs at double spacing, estimates M7 with its fitted
-  capacitance and moves clock gates whose port registers sit far from the
-  mean. These were tried through global route only.
-- Flat timing of both levels passes in both modes at SS and FF on run 19's
-  layouts, with hold +0.6 ps at FF the thinnest margin.
+- Bank: SIGNOFF PASS, rebuilt exactly as in run 21 (setup +17.6 ps, hold
+  +6.0 ps, clock slew 43.8 ps at TT, detailed route 15 min). Its speed-bin
+  revision met 1176.5 ps with 3 threshold swaps (0.01% of its instances,
+  +6.9 ps) and gave SIGNOFF PASS.
+- Top: setup +63.6 ps, hold +2.4 ps, no slew miss, no routing violation
+  (detailed route 53 min, 6 passes); SIGNOFF FAIL on clocks only: one
+  register that the tree builder hung 115 um from its buffer took 133 ps of
+  clock slew at TT (7 pins over 60 ps), and 21 output registers were clocked
+  up to 62.6 ps from the mean at SS against 61.0 ps. The revision needed no
+  change at 1176.5 ps (+23.0 ps) and fails on the same two items.
+- Flat timing passes in both modes at SS and FF but for one hold path at FF
+  from the top into bank 1, -0.1 ps.
 
 Open:
 
-- The top's sign-off on the bank of run 21, with its fixes above.
+- The top's three misses above. Commit 83c6204 gives registers far from
+  their clock buffer a copy of it beside them, moves port registers' gates
+  and leaves from 31 ps off the mean, and repairs the top's hold with 12 ps
+  of margin; run 24 rebuilds the top from its tree with these.
+- No netlist freeze and no release: the closing run must give SIGNOFF PASS
+  at both levels first.
 - The bank lost 46.5 ps of setup from global route to the routed database
-  (target about 20 ps), and misses 1176.5 ps by 24.7 ps on 24 endpoints
-  before the speed-bin rounds.
-- `make signoff` has not run uninterrupted from a clean checkout. The base
-  revision of both levels took 5 h 10 min from an empty build folder in run
-  19, run as three commands; the bank alone, from its placement, now takes
-  about 40 minutes to GDS.
-- The speed-bin ECO has not been run on frozen databases, since there is no
-  netlist freeze yet, and no revision has been released. Tried on run 19's
-  routed databases (run 20), round 1 met 1176.5 ps at both levels with 48
-  swaps in the bank (0.16% of its instances) and 2 at the top; the bank's
-  revision passes its sign-off but for the base revision's clock slew, and
-  flat timing of both revisions passes at 1176.5 ps. `make views` wrote all
-  views of both levels and both revisions in 9 min.
+  (target about 20 ps). The extracted loads on its worst paths are 8% above
+  the estimate and the routes carry 2.4 times the guides' vias (run 23's
+  record); a fit of the layer capacitance with a term per via has not been
+  made.
 - The hash takes a key's bank bits almost only from its three low bytes, so the
   fourth byte moves a key among one or two banks at most. The rates are met, but
   the banks spread less evenly than a stronger mix would give.
