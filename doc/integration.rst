@@ -13,10 +13,11 @@ The bank partition, ``mf_bank``, is hardened once and placed eight times as
 function is defined in *Charcoal-MF Interface* and the design and its budgets
 in *Charcoal-MF Specification*. Run numbers refer to *Charcoal-MF Run Records*.
 
-The design is not signed off. The bank gave SIGNOFF PASS in run 21 (28
-checks pass). The top's latest sign-off is that of run 19, on the earlier
-bank: SIGNOFF FAIL (24 checks pass; routing, port skew and its record failed;
-slew and the bank's verdict open). Section Known misses lists every open item.
+The design is not signed off. In run 23, one ``make signoff`` from a clean
+checkout, the bank and its speed-bin revision gave SIGNOFF PASS (28 and 29
+checks pass), and the top and its revision gave SIGNOFF FAIL on clock slew
+and port skew alone (28 and 29 checks pass). Section Known misses lists every
+open item.
 
 .. table:: Outline and measured behaviour
 
@@ -309,12 +310,11 @@ The base revision runs at 1219.5 ps (0.82 GHz).
 
 The stages can also be built one at a time (``synth-bank``, ``place-bank``,
 ``cts-bank``, ``grt-bank``, ``route-bank``, and ``synth-top`` to ``route-top``
-likewise). From an empty build folder the bank took 2 h 47 min to GDS, 2 h 6
-min of it in detailed routing on 14 threads, and the top 1 h 37 min from its
-synthesis to GDS on 14 threads (run 19). With its clock gates copied, the
-bank took 36 min from its placement to GDS, 15 min of it in detailed
-routing (run 21). No run record shows a complete
-``make signoff`` from a clean checkout.
+likewise). ``make signoff NUM_CORES=14`` from a clean checkout and an empty
+build folder took 3 h 44 min in run 23: the bank 42 min to GDS (15 min of
+detailed routing), the top 1 h 24 min from its floorplan to GDS (53 min of
+detailed routing), the speed-bin revision of both levels 31 min, and the
+sign-off runs, own checks and views the rest.
 
 The speed-bin revision runs at 1176.5 ps (0.85 GHz). It is a set of ECO
 rounds on the frozen routed databases of the base revision, with no change of
@@ -351,7 +351,8 @@ the instances touched.
 
 ``make views`` writes, per level and revision, GDS, LEF, Liberty at SS, TT and
 FF, the final Verilog netlist, SPEF for each corner and the SDC of each mode
-into ``build/views/<level>/<revision>/``. No run of it is recorded yet.
+into ``build/views/<level>/<revision>/``; in run 23 it wrote all of them for
+both levels and both revisions in 7 min 37 s.
 
 Known misses
 ============
@@ -361,38 +362,31 @@ Known misses
    ===============  =====================  ======  ==================================================
    level            item                   run     figure
    ===============  =====================  ======  ==================================================
-   ``charcoal_mf``  slew at SS             19      19 pins over 320 ps, worst 454.5 ps on the
-                                                   ``scan_in[6]`` wire, the others long output wires
-                                                   from ``BUFx2`` buffers to east-edge pins
-   ``charcoal_mf``  router shorts          19      5 shorts on M3 between the east strip's M3
-                                                   obstruction and the pins of five ``out_data`` bits
-   ``charcoal_mf``  port skew at SS        19      67.9 ps against 61.0 ps on 1 of 855 port registers
+   ``charcoal_mf``  clock slew at TT       23      133.3 ps against 60 ps on 7 clock pins, worst
+                                                   ``u_request_crossbar.bank[1].valid``, hung by the
+                                                   tree builder on a buffer 115 um away
+   ``charcoal_mf``  port skew at SS        23      62.6 ps against 61.0 ps on 21 of 855 port
+                                                   registers of the output stage (58.8 ps and 49
+                                                   registers in the speed-bin revision)
+   both             flat hold at FF        23      -0.1 ps on one path from the top's request
+                                                   register into bank 1, in both revisions
    ===============  =====================  ======  ==================================================
 
-The ECO of the base revision makes threshold swaps only, so none of these
-can be mended there. The top's slew misses are port wires of 120 to 166 um through the strip and
-the centre channel, which have no rows for a repeater; the east-edge outputs
-leave the block with these slow edges. The shorts come from the strip's M3
-obstruction, which reaches the die edge where the east pins stand on M4. The
-flow now has a fix for each (*Charcoal-MF Specification*, sections Floorplan
-and Clocks and modes), which needs the top rebuilt from its floorplan and
-signed off.
+The ECO of either revision makes no change to a clock tree, so none of these
+can be mended there. Commit 83c6204 rebuilds the top's tree with a copy of
+the buffer beside every register or gate more than 30 um from it, moves port
+registers' gates and leaves from 31 ps off the mean instead of 46 ps, and
+repairs the top's hold with 12 ps of margin instead of 6 ps (*Charcoal-MF
+Specification*, section Clocks and modes). The slew misses at the top's port
+wires and the five router shorts of run 19 are closed in run 23.
 
-Run 17 moved the top's port buffers to their pins and took M3 out of the east
-strip and the south centre channel; in run 19 neither the setup miss on
-``out_ready`` nor the port hold miss of run 16 remains. Flat timing of both levels
-passes in both modes at SS and FF in run 19; the thinnest margin is hold at
-FF, +0.6 ps. The bank's detailed route took 15 min on 14 threads in run 21
-(2 h 4 min in run 19), against the project's target of one hour. The routed
-bank of run 21 misses the speed bin's 1176.5 ps by 24.7 ps on 24 endpoints
-before its rounds.
-
-The speed-bin revision has not been built on frozen databases, because there
-is no netlist freeze yet. Round 1 alone was tried on a copy of run 15's bank.
-It took setup at SS from -43.0 to +5.0 ps by resizing 472 of 27,989 instances
-(1.69%), left the base revision's hold miss of -1.2 ps, and brought the SLVT
-share to 1.68% (run 17). Round 2 was still running at the end of that run.
-Neither revision has been signed off at either level.
+The bank's routed setup is 46.5 ps below its global-route estimate, against
+a target of about 20 ps; the extracted loads of its worst paths are 8% above
+the estimate. The base revision carries 63 ps of repair margin, so the
+speed-bin rounds of run 23 needed 3 threshold swaps in the bank (0.01% of its
+instances, setup +6.9 ps at 1176.5 ps) and none at the top (+23.0 ps). These
+rounds do not count as the recorded rounds of a release, since no netlist
+freeze has been declared.
 
 Other weaknesses stand in the repository.
 
@@ -414,7 +408,7 @@ Other weaknesses stand in the repository.
 * The specification, section Floorplan, puts ``u_bank_0`` to ``u_bank_3`` in
   the lower row. The placement is as described at the top of this document.
 * The bench catches 29 of 30 mutants and 18 of 20 in control logic at the
-  top (run 19), and 30 of 30 and 18 of 20 at the bank (run 21). No survivor
+  top, and 30 of 30 and 18 of 20 at the bank (run 23). No survivor
   changes an output port in a run that the bench can reach, and
   *Charcoal-MF Specification*, section Verification, gives the reasons.
 
