@@ -373,3 +373,14 @@ ps, areas in um² of the core.
      - 0
      - 0 router (6 passes)
      - die 152,670
+   * - 24
+     - ``charcoal_mf``
+     - 83c6204
+     - top from its tree with far clock sinks given a copy of their buffer: GDS; clocks check only: slew passes, port skew 1 register 94.5 ps early; flat hold -0.3 ps at SS; rest not run
+     - +19.1 flat at SS
+     -
+     -
+     - -0.3 flat at SS
+     - 0
+     - 0 router (8 passes)
+     - die 152,670

@@ -17,8 +17,10 @@ threads and gave SIGNOFF PASS for the bank `mf_bank` and for its speed-bin
 revision; the top `charcoal_mf` and its revision failed only on clock slew
 (7 clock pins over 60 ps at TT) and port skew (21 port registers over 5% of
 the period at SS), and flat timing missed hold by 0.1 ps at FF on one path.
-The fixes for those three are in commit 83c6204 and are being judged in run
-24; the Status section below says what is closed and what is open.
+Commit 83c6204 closed the clock slew in run 24 but left one port register
+94.5 ps early and a flat hold miss of 0.3 ps at SS; only the clocks check
+and part of flat timing ran on it. Open items are in `signoff/pending` and
+the Status section below.
 
 ## Targets and results
 
@@ -157,10 +159,15 @@ commit 9df5970, in 3 h 44 min 17 s:
 
 Open:
 
-- The top's three misses above. Commit 83c6204 gives registers far from
-  their clock buffer a copy of it beside them, moves port registers' gates
-  and leaves from 31 ps off the mean, and repairs the top's hold with 12 ps
-  of margin; run 24 rebuilds the top from its tree with these.
+- The top's clock items. Commit 83c6204 gives registers far from their
+  clock buffer a copy of it beside them, moves port registers' gates and
+  leaves from 31 ps off the mean, and repairs the top's hold with 12 ps of
+  margin. Run 24 (top from its tree, clocks check and flat timing only):
+  clock slew passes; port skew fails on one register clocked 94.5 ps before
+  the mean at SS (limit 61.0 ps), most likely because the copy keeps a
+  register hung on an upper tree level at that depth; flat timing reads
+  hold -0.3 ps at SS on one path inside the top. The whole sign-off, the
+  speed-bin revision and the other checks did not run on it.
 - No netlist freeze and no release: the closing run must give SIGNOFF PASS
   at both levels first.
 - The bank lost 46.5 ps of setup from global route to the routed database
