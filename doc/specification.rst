@@ -631,13 +631,20 @@ buffer on the same net.
 
 At the top, a register or clock gate more than 30 um from the buffer that
 clocks it gets a copy of that buffer beside it, fed from the same net, one
-copy for each group of such sinks within 20 by 20 um. A clock gate or leaf
-buffer whose port registers are clocked more than 31 ps (5% of the period
-less 30 ps) from the registers' mean at SS is then fed one level higher in
-the tree, or one buffer later, before timing repair. At 46 ps (15 ps inside
-the limit), sign-off read 21 output registers up to 62.6 ps from the mean,
-at least 16.6 ps further than the estimate after the tree had put them (run
-23).
+copy for each group of such sinks within 20 by 20 um. The tree builder's
+delay buffers had counted the long wire, so a copy whose sinks now arrive
+more than 12 ps earlier gets one delay buffer for every 25 ps. The
+registers on paths from and to the top's ports, and on both sides of the
+banks' functional pins, are read from up to 20 timing paths for each pin
+that a path ends at. A clock gate or leaf buffer whose port registers are
+clocked more than 31 ps (5% of the period less 30 ps) from the registers'
+mean at SS is then fed one level higher in the tree, or delayed by one
+buffer for every 25 ps beyond that and at most four, before timing repair.
+At 46 ps (15 ps inside the limit), sign-off read 21 output registers up to
+62.6 ps from the mean, at least 16.6 ps further than the estimate after the
+tree had put them (run 23); with the top's ports only and one path each,
+the registers of one return-queue entry, which capture from bank 1's pins,
+stayed 94.5 ps early (run 24).
 
 The design is fully scanned with ``SDFH`` flops, which have only an inverted
 output, so a chain may invert its data. Bank k carries chains 2k and 2k+1, and
@@ -876,8 +883,9 @@ that its long wires no longer detour through a congested column. The measured
 difference of the rebuilt levels replaces the 20 ps once they are routed.
 
 Hold is repaired to 6 ps beyond the hold uncertainty inside the bank and to
-12 ps at the top, where flat timing read a path into bank 1 0.1 ps short at
-FF with 6 ps (run 23). Inputs
+20 ps at the top, where flat timing read a path into bank 1 0.1 ps short at
+FF with 6 ps (run 23), and a path inside the top with 82 ps of clock skew
+0.3 ps short at SS with 12 ps (run 24). Inputs
 are repaired as if launched 12 ps early at both levels, in the flow's
 constraints only: flat timing read the paths from the top's registers into a
 bank up to 12.7 ps worse than the top's repair saw on the bank's timing view,

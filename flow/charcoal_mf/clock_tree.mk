@@ -11,11 +11,12 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 
 # trunk to the banks and repair after the tree
-# Hold is repaired to 12 ps beyond the SDC's hold uncertainty, the margin that
-# flat timing needs across the bank boundary: at 6 ps, flat timing read -0.1
-# ps at FF from a request register into bank 1 (run 23), and +0.6 ps in run
-# 19.
-export HOLD_SLACK_MARGIN = 12
+# Hold is repaired to 20 ps beyond the SDC's hold uncertainty, the margin that
+# flat timing needs: at 6 ps, flat timing read -0.1 ps at FF from a request
+# register into bank 1 (run 23); at 12 ps, -0.3 ps at SS on a path inside the
+# top with 82 ps of clock skew, which lost 12.3 ps between the placed
+# estimate and the routed extraction (run 24).
+export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_repair.tcl

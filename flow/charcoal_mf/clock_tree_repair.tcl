@@ -31,6 +31,35 @@ proc ::top_net_driver { net } {
   return ""
 }
 
+# A delay buffer between a clock net and some of its loads, placed at the
+# first load.
+proc ::top_delay { block name source loads } {
+  set delayed [top_clock_net $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  return [top_clock_buffer $block BUFx4_ASAP7_75t_L $name $x $y $source $delayed]
+}
+
+proc ::top_undo_delay { buffer } {
+  set source [[$buffer findITerm A] getNet]
+  set delayed [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$delayed getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbNet_destroy $delayed
+}
+
 proc ::top_register_mean { } {
   set cells [concat [get_cells -filter "ref_name =~ SDFH*" *] [get_cells -filter "ref_name =~ DFFHQN*" *]]
   set pins [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
@@ -98,10 +127,22 @@ utl::info FLW 944 "Clock buffers: $far of $placed over 20 um from the centroid o
 # its centroid, fed from the buffer's own input, so that it stays at the
 # same depth of the tree.
 source [file join $::env(TOP_FLOW_DIR) .. mf_bank clock_parts.tcl]
+# Arrival at a sink: a register's clock pin, or a clock gate's output,
+# whose delay follows the slew at its clock pin.
+proc ::top_pin_arrival { iterm } {
+  set inst [$iterm getInst]
+  set pin [$iterm getMTerm]
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set pin GCLK
+  } else {
+    set pin [$pin getName]
+  }
+  return [get_property [get_pins "[string map {\\ ""} [$inst getName]]/$pin"] arrival_max_rise]
+}
+
 set far_limit [expr { 30 * $dbu }]
 set part_limit [expr { 20 * $dbu }]
-set far_sinks 0
-set far_buffers 0
+set far_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
     continue
@@ -129,37 +170,103 @@ foreach net [$block getNets] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  if { [llength $sinks] == 0 } {
-    continue
+  if { [llength $sinks] } {
+    lappend far_nets [list $net $driver $input $sinks]
   }
+}
+
+# clock arrival of every far sink before it moves
+# test_mode is held at 0 while arrivals are read, as in the balance step
+# below, so that they are those of the functional clock.
+set_case_analysis 0 [get_ports test_mode]
+set before [dict create]
+foreach entry $far_nets {
+  foreach sink [lindex $entry 3] {
+    dict set before [lindex $sink 0] [top_pin_arrival [lindex $sink 0]]
+  }
+}
+
+set far_sinks 0
+set copies {}
+foreach entry $far_nets {
+  lassign $entry net driver input sinks
   set number 0
   foreach column [bank_split_axis $sinks 1 $part_limit] {
     foreach part [bank_split_axis $column 2 $part_limit] {
       set sum_x 0
       set sum_y 0
+      set iterms {}
       foreach sink $part {
         incr sum_x [lindex $sink 1]
         incr sum_y [lindex $sink 2]
+        lappend iterms [lindex $sink 0]
       }
       set part_net [top_clock_net $block "[$net getName]_far$number"]
-      foreach sink $part {
-        set iterm [lindex $sink 0]
+      foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $part_net
         incr far_sinks
       }
-      top_clock_buffer $block [[$driver getMaster] getName] "[$driver getName]_far$number" \
-        [expr { $sum_x / [llength $part] }] [expr { $sum_y / [llength $part] }] $input $part_net
-      incr far_buffers
+      set copy [top_clock_buffer $block [[$driver getMaster] getName] "[$driver getName]_far$number" \
+        [expr { $sum_x / [llength $part] }] [expr { $sum_y / [llength $part] }] $input $part_net]
+      lappend copies [list $copy $iterms {}]
       incr number
     }
   }
 }
-if { $far_buffers } {
+if { [llength $copies] } {
   detailed_placement
   estimate_parasitics -placement
 }
-utl::info FLW 969 "$far_sinks clock sinks over 30 um from their buffer, $far_buffers buffers added beside them."
+utl::info FLW 969 "$far_sinks clock sinks over 30 um from their buffer, [llength $copies] buffers added beside them."
+
+# latency of the moved sinks
+# The tree builder's delay buffers balance a far sink with its long wire
+# counted, so a copy beside the sink clocks it early: the clock gate of
+# u_response_crossbar.bank[1].u_return_queue.entry[0].data lost 92 ps of
+# wire and buffers, and its 68 registers were clocked 94.5 ps before the
+# mean at SS (run 24). Each copy whose sinks now arrive more than 12 ps
+# earlier than before gets delay buffers ahead of it, one for every 25 ps,
+# in up to three passes and at most six in all.
+set delay_count 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  # All copies are read before any changes: a delay buffer on a net drops
+  # that net's wire estimate until the next one, and copies share nets.
+  set changes {}
+  foreach entry $copies {
+    lassign $entry copy iterms chain
+    set change 0.0
+    foreach iterm $iterms {
+      set change [expr { $change + [dict get $before $iterm] - [top_pin_arrival $iterm] }]
+    }
+    lappend changes [expr { $change / [llength $iterms] }]
+  }
+  set added 0
+  set index 0
+  foreach entry $copies change $changes {
+    lassign $entry copy iterms chain
+    set count 0
+    if { $pass < 3 && $change > 12.0 } {
+      set count [expr { min(6 - [llength $chain], max(1, round($change / 25.0))) }]
+    }
+    for { set i 0 } { $i < $count } { incr i } {
+      set pin [$copy findITerm A]
+      lappend chain [top_delay $block far_clock_delay_$delay_count [$pin getNet] [list $pin]]
+      incr delay_count
+      incr added
+    }
+    lset copies $index [list $copy $iterms $chain]
+    incr index
+  }
+  utl::info FLW 988 [format "Far-sink copies: sinks up to %.1f ps earlier and %.1f ps later than before; %d delay buffers added." \
+    [tcl::mathfunc::max 0.0 {*}$changes] [expr { -[tcl::mathfunc::min 0.0 {*}$changes] }] $added]
+  if { $added == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+unset_case_analysis [get_ports test_mode]
 
 # bank insertion delay
 # The slow view's clock-tree arc gives the latency from the bank's clk pin
@@ -214,33 +321,6 @@ foreach side {west east} pair {{0 1} {2 3}} {
 # The registers' mean latency should equal the banks' pin latency plus
 # their insertion delay. Delay buffers go between the clock mux and the
 # later-needed side, one at a time, while each brings the two closer.
-proc ::top_delay { block name source loads } {
-  set delayed [top_clock_net $block ${name}_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  return [top_clock_buffer $block BUFx4_ASAP7_75t_L $name $x $y $source $delayed]
-}
-
-proc ::top_undo_delay { buffer } {
-  set source [[$buffer findITerm A] getNet]
-  set delayed [[$buffer findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$delayed getITerms] {
-    if { [$iterm getInst] != $buffer } {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $buffer
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $source
-  }
-  odb::dbNet_destroy $delayed
-}
-
 proc ::top_clock_error { block insertion } {
   estimate_parasitics -placement
   return [expr { [top_bank_mean $block] + $insertion - [top_register_mean] }]
@@ -331,11 +411,11 @@ if { $skewed } {
 # clocked one output register 67.9 ps after the mean at SS, against 61.0 ps
 # (run 19). A port register more than 30 ps inside that limit moves its
 # clock gate, or its leaf buffer where it has no gate: a late one is fed from
-# one level higher in the tree, an early one through a delay buffer. A gate
-# that enable timing delayed above is left as it is. With 15 ps inside, the
-# routed and extracted top read 21 output registers up to 62.6 ps from the
-# mean at SS, against 61.0 ps, that this estimate had put within 46 ps (run
-# 23).
+# one level higher in the tree, an early one through delay buffers, one for
+# every 25 ps beyond that margin and at most four. A gate that enable timing
+# delayed above is left as it is. With 15 ps inside, the routed and
+# extracted top read 21 output registers up to 62.6 ps from the mean at SS,
+# against 61.0 ps, that this estimate had put within 46 ps (run 23).
 proc ::top_clock_input { inst } {
   foreach name {CLK A} {
     set iterm [$inst findITerm $name]
@@ -349,16 +429,43 @@ proc ::top_clock_input { inst } {
 set_case_analysis 0 [get_ports test_mode]
 set limit [expr { 0.05 * [get_property [get_clocks clk] period] - 30.0 }]
 set mean [top_register_mean]
-set port_registers {}
-foreach path [find_timing_paths -from [get_ports {rst_n in_valid in_data[*] out_ready}] \
-                -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_registers [get_cells -of_objects [get_property $path endpoint]]
+#
+# Port registers are those on paths from and to the top's ports and on both
+# sides of the banks' functional pins (all but clock and scan), read from up
+# to 20 timing paths for each pin that a path ends at. With the top's ports
+# only and one path each, this step did not read
+# u_response_crossbar.bank[1].u_return_queue.entry[0].data, which captures
+# from bank 1's pins and which sign-off counted among the port registers,
+# 94.5 ps early at SS (run 24). A search by fan-in and fan-out crashed the
+# timer here.
+set bank_inputs {}
+set bank_outputs {}
+foreach pin [get_pins u_bank_*/*] {
+  if { [regexp {/(clk|scan_en|scan_in|scan_out)} [get_full_name $pin]] } {
+    continue
+  }
+  if { [get_property $pin direction] eq "output" } {
+    lappend bank_outputs $pin
+  } else {
+    lappend bank_inputs $pin
+  }
 }
-foreach path [find_timing_paths -to [get_ports {in_ready out_valid out_data[*] out_reply}] \
-                -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_registers [get_cells -of_objects [get_property $path startpoint]]
+# A search frees the paths of the one before, so each is read at once.
+set port_registers {}
+set searches [list \
+  endpoint [list -from [get_ports {rst_n in_valid in_data[*] out_ready}]] \
+  endpoint [list -through $bank_outputs] \
+  startpoint [list -to [get_ports {in_ready out_valid out_data[*] out_reply}]] \
+  startpoint [list -to $bank_inputs]]
+foreach { side arguments } $searches {
+  foreach path [find_timing_paths {*}$arguments -group_path_count 100000 -endpoint_path_count 20 \
+                  -unique_paths_to_endpoint] {
+    lappend port_registers [get_cells -quiet -of_objects [get_property $path $side]]
+  }
 }
 set heads {}
+set registers 0
+set outside 0
 foreach cell [lsort -unique $port_registers] {
   if { [llength $cell] != 1 } {
     continue
@@ -366,10 +473,12 @@ foreach cell [lsort -unique $port_registers] {
   if { ![string match SDFH* [get_property $cell ref_name]] && ![string match DFF* [get_property $cell ref_name]] } {
     continue
   }
+  incr registers
   set offset [expr { [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise] - $mean }]
   if { abs($offset) <= $limit } {
     continue
   }
+  incr outside
   set head [top_net_driver [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]]
   set above [top_net_driver [[top_clock_input $head] getNet]]
   if { $above ne "" && [string match ICG* [[$above getMaster] getName]] } {
@@ -379,6 +488,8 @@ foreach cell [lsort -unique $port_registers] {
     dict set heads $head $offset
   }
 }
+utl::info FLW 989 [format "%d port registers, %d of them over %.1f ps from the mean, under %d clock heads." \
+  $registers $outside $limit [dict size $heads]]
 set moved 0
 dict for { head offset } $heads {
   set input [top_clock_input $head]
@@ -395,11 +506,15 @@ dict for { head offset } $heads {
     }
     $input disconnect
     $input connect [$upper getNet]
+    set action "fed one level higher"
   } else {
-    top_delay $block port_clock_delay_$moved [$input getNet] [list $input]
+    set count [expr { min(4, int(ceil((-$offset - $limit) / 25.0))) }]
+    for { set i 0 } { $i < $count } { incr i } {
+      top_delay $block port_clock_delay_${moved}_$i [$input getNet] [list $input]
+    }
+    set action "delayed by $count buffers"
   }
-  utl::info FLW 967 [format "%s clocks port registers %.1f ps from the mean: %s." [$head getName] $offset \
-    [expr { $offset > 0 ? "fed one level higher" : "delayed by a buffer" }]]
+  utl::info FLW 967 [format "%s clocks port registers %.1f ps from the mean: %s." [$head getName] $offset $action]
   incr moved
 }
 unset_case_analysis [get_ports test_mode]
