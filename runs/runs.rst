@@ -384,3 +384,14 @@ ps, areas in um² of the core.
      - 0
      - 0 router (8 passes)
      - die 152,670
+   * - 25
+     - ``charcoal_mf``
+     - 110dbcb
+     - top from its tree with far-sink copies kept at their latency and port registers read on 20 paths per pin and at the bank pins: global route only
+     - -4.1 at global route (4 ``scan_in`` paths)
+     -
+     -
+     - +13.9 at global route
+     - 0
+     - not routed
+     - die 152,670
