@@ -395,3 +395,25 @@ ps, areas in um² of the core.
      - 0
      - not routed
      - die 152,670
+   * - 26
+     - ``mf_bank``
+     - 110dbcb
+     - closing run from a clean checkout: rebuilt as in run 23; SIGNOFF PASS
+     - +17.6 at sign-off
+     -
+     -
+     - +6.0 at sign-off
+     - 0
+     - 0 router (7 passes)
+     - cells 5,324 um²
+   * - 26
+     - ``charcoal_mf``
+     - 110dbcb
+     - closing run: GDS, whole sign-off: SIGNOFF FAIL on port skew only (2 registers 71.0 ps early at SS); clock slew passes; flat timing passes in functional mode
+     - +42.2 routed at SS
+     -
+     -
+     - +11.2 routed at FF; flat +5.9 at FF
+     - 0
+     - 0 router (7 passes)
+     - die 152,670

@@ -11,16 +11,15 @@ and the bank partition `mf_bank`, hardened once and placed eight times.
 
 ![The routed top: eight banks in two rows around the spine, with the outputs in the east strip](doc/images/charcoal_mf_routed.png)
 
-The design is not signed off. Run 23, one `make signoff` from a clean
-checkout with an empty build folder at commit 9df5970, took 3 h 44 min on 14
-threads and gave SIGNOFF PASS for the bank `mf_bank` and for its speed-bin
-revision; the top `charcoal_mf` and its revision failed only on clock slew
-(7 clock pins over 60 ps at TT) and port skew (21 port registers over 5% of
-the period at SS), and flat timing missed hold by 0.1 ps at FF on one path.
-Commit 83c6204 closed the clock slew in run 24 but left one port register
-94.5 ps early and a flat hold miss of 0.3 ps at SS; only the clocks check
-and part of flat timing ran on it. Open items are in `signoff/pending` and
-the Status section below.
+The design is not signed off. Run 26, one `make signoff` from a clean
+checkout with an empty build folder at commit 110dbcb, gave SIGNOFF PASS for
+the bank `mf_bank` (rebuilt exactly as in runs 21 and 23); the top
+`charcoal_mf` failed on one item only, port skew at SS: 2 of 855 port
+registers clocked 71.0 ps before the mean against 61.0 ps. Its clock slew,
+hold and flat timing in functional mode now pass. The speed-bin steps of
+run 26 were still running when this was written; run 23 (commit 9df5970,
+3 h 44 min) gave SIGNOFF PASS for the bank's speed-bin revision. Open items
+are in `signoff/pending` and the Status section below.
 
 ## Targets and results
 
@@ -38,9 +37,9 @@ the Status section below.
 | bank detailed route | at most 1 h on 14 threads | 15 min 4 s on 14 threads, 7 passes (2 h 4 min in run 19) | run 21 |
 | top setup at SS, 1219.5 ps | WNS at least 0 | +63.6 ps at sign-off | run 23, commit 9df5970 |
 | top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | +23.0 ps routed, no change needed; sign-off setup +23.0 ps | run 23 |
-| top hold | no violation | +2.4 ps at sign-off | run 23 |
+| top hold | no violation | +11.2 ps at FF on the routed database; sign-off slack check passes | run 26, commit 110dbcb |
 | top slew at SS | at most 320 ps | no pin over (19 pins, 454.5 ps in run 19) | run 23 |
-| flat timing, both levels | no violation | func: setup +18.8 ps and hold +4.1 ps at SS, hold -0.1 ps at FF on 1 path (miss); shift: hold +31.9 ps at SS, +8.9 ps at FF; at 1176.5 ps setup +7.5 ps | run 23 |
+| flat timing, both levels | no violation | func: setup +19.0 ps and hold +12.9 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS (run 26); at 1176.5 ps setup +7.5 ps (run 23) | runs 26 and 23 |
 | bank partition utilization | 53% | 53.1% placed with scan | run 10 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
@@ -52,10 +51,10 @@ the Status section below.
 | top power, workload at TT | | 138.8 mW | run 23 |
 | routing and layout decks | no violation | none at either level; deck and LVS pass at both levels | run 23 |
 | static IR drop at the top | at most 2.0% | 1.36% (9.5 mV), fed at the bump positions | run 23 |
-| clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | 133.3 ps on 7 pins (miss); port skew 62.6 ps at SS on 21 of 855 port registers (limit 61.0 ps; 58.8 ps and 49 registers in the revision) (miss) | run 23 |
+| clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | clock slew passes (133.3 ps on 7 pins in run 23); port skew 71.0 ps at SS on 2 of 855 port registers, limit 61.0 ps (miss; 62.6 ps on 21 in run 23) | run 26 |
 | scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 23 |
 | `make signoff` from a clean checkout | at most 6 h | 3 h 44 min 17 s on 14 threads | run 23 |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `mf_bank` and `mf_bank_eco` SIGNOFF PASS; `charcoal_mf` and `charcoal_mf_eco` SIGNOFF FAIL on clocks only | run 23, commit 9df5970 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `mf_bank` SIGNOFF PASS; `charcoal_mf` SIGNOFF FAIL on port skew at SS only (run 26, commit 110dbcb); `mf_bank_eco` SIGNOFF PASS (run 23) | runs 26 and 23 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed and routed
@@ -108,8 +107,9 @@ database, which moves no cell and keeps every wire: RVT to LVT for setup and
 for slew, LVT to RVT on short paths for hold.
 
 CI (`.ci/run`, which calls `make ci`) took 29 min 9 s on two threads at
-commit af97c66 with an empty home folder, and 45 min 42 s on one thread at
-commit e20298e, beside a detailed route on the other cores.
+commit af97c66 with an empty home folder, and 50 min 35 s on one thread at
+commit 110dbcb (5 passed, 0 failed), from a fresh clone with an empty home
+folder, beside the closing run of run 26 on the other 14 threads.
 
 `build/` holds every result. It may be a link to a cache folder, and a stage is
 redone when the content of its inputs changes.
@@ -157,17 +157,19 @@ commit 9df5970, in 3 h 44 min 17 s:
 - Flat timing passes in both modes at SS and FF but for one hold path at FF
   from the top into bank 1, -0.1 ps.
 
+Run 26 (record in `runs/`), the closing run at commit 110dbcb: the bank
+SIGNOFF PASS as before; the top routed in 7 passes with setup +42.2 ps at
+SS and hold +11.2 ps at FF on the routed database, clock slew within 60 ps,
+flat timing in functional mode +19.0 ps setup and +12.9 ps hold at SS and
++5.9 ps hold at FF; SIGNOFF FAIL on port skew at SS alone.
+
 Open:
 
-- The top's clock items. Commit 83c6204 gives registers far from their
-  clock buffer a copy of it beside them, moves port registers' gates and
-  leaves from 31 ps off the mean, and repairs the top's hold with 12 ps of
-  margin. Run 24 (top from its tree, clocks check and flat timing only):
-  clock slew passes; port skew fails on one register clocked 94.5 ps before
-  the mean at SS (limit 61.0 ps), most likely because the copy keeps a
-  register hung on an upper tree level at that depth; flat timing reads
-  hold -0.3 ps at SS on one path inside the top. The whole sign-off, the
-  speed-bin revision and the other checks did not run on it.
+- The top's port skew at SS: the registers of bank 1's return-queue entry 0
+  are clocked 71.0 ps before the mean (limit 61.0 ps) on the routed
+  database, where the tree step's estimate had them within 31 ps. This is
+  the third fix tried on this item (runs 23, 24 and 26); it stays in
+  `signoff/pending`. The top is therefore not signed off.
 - No netlist freeze and no release: the closing run must give SIGNOFF PASS
   at both levels first.
 - The bank lost 46.5 ps of setup from global route to the routed database
