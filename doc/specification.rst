@@ -634,8 +634,8 @@ clocks it gets a copy of that buffer beside it, fed from the same net, one
 copy for each group of such sinks within 20 by 20 um. The tree builder's
 delay buffers had counted the long wire, so a copy whose sinks now arrive
 more than 12 ps earlier gets one delay buffer for every 25 ps. The
-registers on paths from and to the top's ports, and on both sides of the
-banks' functional pins, are read from up to 20 timing paths for each pin
+registers on paths from and to the top's ports, scan ports included, and on
+both sides of the banks' functional pins, are read from up to 20 timing paths for each pin
 that a path ends at. A clock gate or leaf buffer whose port registers are
 clocked more than 31 ps (5% of the period less 30 ps) from the registers'
 mean at SS is then fed one level higher in the tree, or delayed by one
@@ -643,8 +643,9 @@ buffer for every 25 ps beyond that and at most four, before timing repair.
 At 46 ps (15 ps inside the limit), sign-off read 21 output registers up to
 62.6 ps from the mean, at least 16.6 ps further than the estimate after the
 tree had put them (run 23); with the top's ports only and one path each,
-the registers of one return-queue entry, which capture from bank 1's pins,
-stayed 94.5 ps early (run 24).
+the registers of one return-queue entry stayed 94.5 ps early (run 24), and
+without the scan ports, the last register of top chain 16, which drives
+``scan_out[16]``, stayed 71.0 ps early (run 26).
 
 The design is fully scanned with ``SDFH`` flops, which have only an inverted
 output, so a chain may invert its data. Bank k carries chains 2k and 2k+1, and

@@ -46,15 +46,38 @@ Top sign-off, every check but one passed; the clocks check:
 
 Clock slew at TT passes, and port skew passes at TT and FF. At SS, 2 of the
 855 port registers are up to 71.0 ps before the mean (limit 61.0 ps): the
-registers of bank 1's return-queue entry 0, behind their own clock gate. At
-the tree's estimate the port-register step had put that gate within 31 ps of
-the mean, so it left it (``FLW-0967`` names no head of that gate); the
-routed and extracted clock puts it about 40 ps earlier than the estimate.
-Inferred cause, not traced on the routed database: the estimate's clock
-wires (``set_wire_rc -clock -layer M5``) on the long net from
-``delaybuf_38_clk`` to the gate's buffer copy. This is the third attempt at
-the top's port skew (runs 23, 24 and 26); the item stays open in
-``signoff/pending`` with that cause.
+registers of bank 1's return-queue entry 0, behind their own clock gate.
+The port-register step left that gate (``FLW-0967`` names no head of it).
+The first reading of this record, that the step's estimate had put the gate
+within 31 ps and the routed clock had moved it, was wrong; traced after the
+sign-off on the run's databases:
+
+.. code-block:: text
+
+   tree database, placed estimate:   mean 642.8 ps, entry[0].data[35] at 564.0 ps, -78.8 ps
+   routed database with its SPEF:    mean 554.8 ps, entry[0].data[35] at 478.5 ps, -76.3 ps
+
+The estimate and the extraction agree within 3 ps. The register's output
+drives ``scan_out_buffer_16``: it is the last register of top chain 16, on
+the port path to ``scan_out[16]``, and the port-register step read the
+functional ports and the bank pins but no scan port, so it never saw it.
+This is the third attempt at the top's port skew (runs 23, 24 and 26); the
+item stays open in ``signoff/pending``.
+
+Fix after the run
+-----------------
+
+Commit after 110dbcb: the port-register step reads ``scan_in[*]`` and
+``scan_out[*]`` as well. Its first part was tried on this run's placement
+with one thread in an own session (the tree and the post-tree script up to
+timing repair, not the flow's stage):
+
+.. code-block:: text
+
+   [INFO FLW-0989] 1883 port registers, 344 of them over 31.0 ps from the mean, under 34 clock heads.
+   [INFO FLW-0967] clkbuf_3_4__f_u_response_crossbar.bank\[1\].u_return_queue.entry\[0\].data_clock clocks port registers -74.8 ps from the mean: delayed by 2 buffers.
+
+It has not been routed or signed off; that needs the next closing run.
 
 Own checks on the base revision
 -------------------------------

@@ -437,7 +437,10 @@ set mean [top_register_mean]
 # u_response_crossbar.bank[1].u_return_queue.entry[0].data, which captures
 # from bank 1's pins and which sign-off counted among the port registers,
 # 94.5 ps early at SS (run 24). A search by fan-in and fan-out crashed the
-# timer here.
+# timer here. The scan ports count as well: the last register of top chain
+# 16, u_response_crossbar.bank[1].u_return_queue.entry[0].data[35], drives
+# scan_out[16] and was clocked 71.0 ps before the mean at SS in sign-off,
+# where this step, without the scan ports, had not read it (run 26).
 set bank_inputs {}
 set bank_outputs {}
 foreach pin [get_pins u_bank_*/*] {
@@ -453,9 +456,9 @@ foreach pin [get_pins u_bank_*/*] {
 # A search frees the paths of the one before, so each is read at once.
 set port_registers {}
 set searches [list \
-  endpoint [list -from [get_ports {rst_n in_valid in_data[*] out_ready}]] \
+  endpoint [list -from [get_ports {rst_n in_valid in_data[*] out_ready scan_in[*]}]] \
   endpoint [list -through $bank_outputs] \
-  startpoint [list -to [get_ports {in_ready out_valid out_data[*] out_reply}]] \
+  startpoint [list -to [get_ports {in_ready out_valid out_data[*] out_reply scan_out[*]}]] \
   startpoint [list -to $bank_inputs]]
 foreach { side arguments } $searches {
   foreach path [find_timing_paths {*}$arguments -group_path_count 100000 -endpoint_path_count 20 \

@@ -165,11 +165,14 @@ flat timing in functional mode +19.0 ps setup and +12.9 ps hold at SS and
 
 Open:
 
-- The top's port skew at SS: the registers of bank 1's return-queue entry 0
-  are clocked 71.0 ps before the mean (limit 61.0 ps) on the routed
-  database, where the tree step's estimate had them within 31 ps. This is
-  the third fix tried on this item (runs 23, 24 and 26); it stays in
-  `signoff/pending`. The top is therefore not signed off.
+- The top's port skew at SS: the last register of top scan chain 16, which
+  drives `scan_out[16]`, is clocked 71.0 ps before the mean (limit 61.0 ps)
+  in run 26, because the tree step's port-register search left out the scan
+  ports. The commit after run 26's records adds them; on run 26's placement
+  the step then delays that leaf by two buffers (from -74.8 ps), but the
+  change has not been routed or signed off. This is the third fix tried on
+  this item (runs 23, 24 and 26); it stays in `signoff/pending`. The top is
+  therefore not signed off.
 - No netlist freeze and no release: the closing run must give SIGNOFF PASS
   at both levels first.
 - The bank lost 46.5 ps of setup from global route to the routed database
