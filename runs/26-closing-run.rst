@@ -3,9 +3,37 @@ Closing run at commit 110dbcb
 
 Run 26 was ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit
 110dbcb, in a fresh clone whose ``build/`` was an empty folder, started at
-17:09:38 on the machine's clock. CI ran beside it on one thread. This record
-was written while the speed-bin steps were still running; the steps up to
-the base revision's sign-off are below.
+17:09:38 and ended at 22:26:26 on the machine's clock: **5 h 16 min 48 s**
+of wall time (39 h 21 min of processor time), with CI beside it on one
+thread. It rebuilt both levels and both revisions from the RTL to GDS, ran
+the four sign-off runs, the own checks and the hand-off views, and ended
+with ``25 passed, 2 failed``. The two failed steps are the top's sign-off
+runs, both on port skew alone.
+
+.. list-table:: Verdicts of run 26
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - failed
+   * - ``mf_bank``
+     - SIGNOFF PASS, 28 passed
+     -
+   * - ``mf_bank_eco``
+     - SIGNOFF PASS, 29 passed
+     -
+   * - ``charcoal_mf``
+     - SIGNOFF FAIL, 28 passed
+     - clocks: port skew at SS, 71.0 ps against 61.0 ps, 2 of 855 registers
+   * - ``charcoal_mf_eco``
+     - SIGNOFF FAIL, 29 passed
+     - clocks: port skew at SS, 71.0 ps against 58.8 ps, 2 of 855 registers
+
+Every own check passed, flat timing of both revisions included. Since the
+top is not signed off, no netlist freeze is declared and no release is
+tagged. The run took 1 h 33 min longer than run 23, mostly in the top's
+stages (2 h 19 min against 1 h 24 min): the tree stage with 9,652 hold
+buffers and a detailed route of 1 h 14 min against 53 min.
 
 Bank
 ----
@@ -88,9 +116,67 @@ Port skew across the bank boundary passed (largest pair 45.5 ps early at
 hold +31.9 ps. The hold misses of runs 23 (-0.1 ps at FF) and 24 (-0.3 ps at
 SS) are closed. SLVT share, floorplans and M7 bands, and rail feeds passed.
 
-Not yet recorded
-----------------
+Speed-bin revision
+------------------
 
-The speed-bin ECO of both levels, its sign-off runs and flat timing, the
-hand-off views and the run's total wall time were still running when this
-record was written.
+The revision's rounds ran on the run's routed databases (not frozen, since
+the top is not signed off).
+
+.. list-table:: Speed-bin rounds of run 26, 1176.5 ps, SS
+   :header-rows: 1
+
+   * - level
+     - round
+     - setup WNS
+     - setup TNS
+     - hold WNS (SS / FF)
+     - resized
+     - share of instances
+   * - ``mf_bank``
+     - 0
+     - -25.4 ps
+     - -387.2 ps, 24 endpoints
+     - +22.2 / +6.0 ps
+     - 0
+     - 0 of 30,038
+   * - ``mf_bank``
+     - 1
+     - +6.9 ps
+     - 0
+     - +22.2 / +6.0 ps
+     - 3 threshold swaps
+     - 0.01%
+   * - ``charcoal_mf``
+     - 0
+     - -0.8 ps
+     - -0.8 ps, 1 endpoint
+     - +12.9 / +11.2 ps
+     - 0
+     - 0 of 58,919
+   * - ``charcoal_mf``
+     - 1
+     - +8.7 ps
+     - 0
+     - +12.9 / +11.2 ps
+     - 1 threshold swap
+     - 0.00% (1 of 58,919)
+
+The bank's rounds repeat run 23 exactly. ``mf_bank_eco``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mf_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Speed-bin flat timing, functional mode: setup +7.5 ps and hold +12.9 ps at
+SS, hold +5.9 ps at FF. SLVT share 0.01% in the bank and 0.00% at the top. The hand-off views
+took 9 min 8 s.
+
+The top's revision inherits the base revision's early register:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.070969 ns (at most 0.058825), u_response_crossbar.bank[1].u_return_queue.entry[0].data[35]$_DFF_P_/CLK at 0.4478, mean 0.5188; 2 of 855 port registers over
+   SIGNOFF FAIL charcoal_mf_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+The step times are in ``build/signoff-logs/steps.tsv`` of the run; the
+sign-off figures of all four runs are in ``runs/signoff.csv``.

@@ -398,10 +398,10 @@ ps, areas in um² of the core.
    * - 26
      - ``mf_bank``
      - 110dbcb
-     - closing run from a clean checkout: rebuilt as in run 23; SIGNOFF PASS
+     - closing run from a clean checkout: rebuilt as in run 23; SIGNOFF PASS; speed-bin revision 3 swaps (0.01%): SIGNOFF PASS
      - +17.6 at sign-off
-     -
-     -
+     - -25.4 before the rounds; +6.9 after round 1
+     - 0 after round 1
      - +6.0 at sign-off
      - 0
      - 0 router (7 passes)
@@ -409,10 +409,10 @@ ps, areas in um² of the core.
    * - 26
      - ``charcoal_mf``
      - 110dbcb
-     - closing run: GDS, whole sign-off: SIGNOFF FAIL on port skew only (2 registers 71.0 ps early at SS); clock slew passes; flat timing passes in functional mode
+     - closing run (5 h 16 min in all): GDS, whole sign-off: SIGNOFF FAIL on port skew only (2 registers 71.0 ps early at SS); clock slew passes; flat timing passes; speed-bin revision 1 swap: SIGNOFF FAIL on the same item
      - +42.2 routed at SS
-     -
-     -
+     - -0.8 before the rounds; +8.7 after round 1
+     - 0 after round 1
      - +11.2 routed at FF; flat +5.9 at FF
      - 0
      - 0 router (7 passes)

@@ -12,14 +12,15 @@ and the bank partition `mf_bank`, hardened once and placed eight times.
 ![The routed top: eight banks in two rows around the spine, with the outputs in the east strip](doc/images/charcoal_mf_routed.png)
 
 The design is not signed off. Run 26, one `make signoff` from a clean
-checkout with an empty build folder at commit 110dbcb, gave SIGNOFF PASS for
-the bank `mf_bank` (rebuilt exactly as in runs 21 and 23); the top
-`charcoal_mf` failed on one item only, port skew at SS: 2 of 855 port
-registers clocked 71.0 ps before the mean against 61.0 ps. Its clock slew,
-hold and flat timing in functional mode now pass. The speed-bin steps of
-run 26 were still running when this was written; run 23 (commit 9df5970,
-3 h 44 min) gave SIGNOFF PASS for the bank's speed-bin revision. Open items
-are in `signoff/pending` and the Status section below.
+checkout with an empty build folder at commit 110dbcb, took 5 h 16 min 48 s
+on 14 threads and gave SIGNOFF PASS for the bank `mf_bank` and its speed-bin
+revision; the top `charcoal_mf` and its revision failed on one item only,
+port skew at SS: 2 of 855 port registers clocked 71.0 ps before the mean
+against 61.0 ps (58.8 ps in the revision). Clock slew, hold and flat timing
+now pass at the top. The early register ends top scan chain 16, and a later
+commit adds the scan ports to the step that moves port registers; that
+change has not been routed. Open items are in `signoff/pending` and the
+Status section below.
 
 ## Targets and results
 
@@ -35,11 +36,11 @@ are in `signoff/pending` and the Status section below.
 | bank hold | no violation | +6.0 ps at sign-off, after 14 hold swaps | run 21 |
 | bank clock slew at TT | at most 60 ps | 43.8 ps (107.0 ps in run 19) | run 21 |
 | bank detailed route | at most 1 h on 14 threads | 15 min 4 s on 14 threads, 7 passes (2 h 4 min in run 19) | run 21 |
-| top setup at SS, 1219.5 ps | WNS at least 0 | +63.6 ps at sign-off | run 23, commit 9df5970 |
-| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | +23.0 ps routed, no change needed; sign-off setup +23.0 ps | run 23 |
+| top setup at SS, 1219.5 ps | WNS at least 0 | +42.2 ps at sign-off (+63.6 ps in run 23) | run 26, commit 110dbcb |
+| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -0.8 ps on 1 endpoint routed; +8.7 ps after 1 swap in round 1 (1 of 58,919 instances), not frozen | run 26 |
 | top hold | no violation | +11.2 ps at FF on the routed database; sign-off slack check passes | run 26, commit 110dbcb |
 | top slew at SS | at most 320 ps | no pin over (19 pins, 454.5 ps in run 19) | run 23 |
-| flat timing, both levels | no violation | func: setup +19.0 ps and hold +12.9 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS (run 26); at 1176.5 ps setup +7.5 ps (run 23) | runs 26 and 23 |
+| flat timing, both levels | no violation | func: setup +19.0 ps and hold +12.9 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS, +9.0 ps at FF; at 1176.5 ps setup +7.5 ps, hold +5.9 ps at FF | run 26 |
 | bank partition utilization | 53% | 53.1% placed with scan | run 10 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
@@ -48,13 +49,13 @@ are in `signoff/pending` and the Status section below.
 | top cells of its own | about 17,000 (corrected to about 41,000 by unit in the specification) | 40,870 at synthesis | runs 16 and 17 |
 | static IR drop in a bank | at most 1.0% | 0.30% | run 21 |
 | bank power, workload at TT | | 15.9 mW | runs 21 and 23 |
-| top power, workload at TT | | 138.8 mW | run 23 |
+| top power, workload at TT | | 139.3 mW | run 26 |
 | routing and layout decks | no violation | none at either level; deck and LVS pass at both levels | run 23 |
 | static IR drop at the top | at most 2.0% | 1.36% (9.5 mV), fed at the bump positions | run 23 |
 | clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | clock slew passes (133.3 ps on 7 pins in run 23); port skew 71.0 ps at SS on 2 of 855 port registers, limit 61.0 ps (miss; 62.6 ps on 21 in run 23) | run 26 |
 | scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 23 |
-| `make signoff` from a clean checkout | at most 6 h | 3 h 44 min 17 s on 14 threads | run 23 |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `mf_bank` SIGNOFF PASS; `charcoal_mf` SIGNOFF FAIL on port skew at SS only (run 26, commit 110dbcb); `mf_bank_eco` SIGNOFF PASS (run 23) | runs 26 and 23 |
+| `make signoff` from a clean checkout | at most 6 h | 5 h 16 min 48 s on 14 threads, CI beside it on one (3 h 44 min in run 23) | run 26 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `mf_bank` and `mf_bank_eco` SIGNOFF PASS; `charcoal_mf` and `charcoal_mf_eco` SIGNOFF FAIL on port skew at SS only | run 26, commit 110dbcb |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed and routed
@@ -157,11 +158,12 @@ commit 9df5970, in 3 h 44 min 17 s:
 - Flat timing passes in both modes at SS and FF but for one hold path at FF
   from the top into bank 1, -0.1 ps.
 
-Run 26 (record in `runs/`), the closing run at commit 110dbcb: the bank
-SIGNOFF PASS as before; the top routed in 7 passes with setup +42.2 ps at
-SS and hold +11.2 ps at FF on the routed database, clock slew within 60 ps,
-flat timing in functional mode +19.0 ps setup and +12.9 ps hold at SS and
-+5.9 ps hold at FF; SIGNOFF FAIL on port skew at SS alone.
+Run 26 (record in `runs/`), the closing run at commit 110dbcb, 5 h 16 min
+48 s: the bank and its speed-bin revision SIGNOFF PASS as in run 23 (3
+swaps, +6.9 ps at 1176.5 ps); the top routed in 7 passes with setup +42.2 ps
+at SS and hold +11.2 ps at FF on the routed database, clock slew within
+60 ps, every own check passing; its revision needed 1 swap (+8.7 ps at
+1176.5 ps); both top revisions SIGNOFF FAIL on port skew at SS alone.
 
 Open:
 
