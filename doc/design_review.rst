@@ -146,12 +146,16 @@ simulation and the gate-level simulation in sign-off run on the netlists.
        macro and the victim is queued, and a queued entry drains only when its
        macro is idle, which at one miss per cycle is rare. With 4 entries the
        queue fills, the input queue is held, and a bank cannot sustain one
-       operation per cycle.
+       operation per cycle. With 32 entries it still fills in about one peak
+       stream of eight banks in six, and a held cycle is never regained while
+       the input stays busy.
      - major
-     - ``WB_DEPTH`` 32, sized by a cycle model (``model/bank_cycle_model.py``)
-       so that the peak run has no held cycle. The area, about 3,900 flops and
-       12,000 cells more per bank, is budgeted in the sizes.
-     - bank cycle model, ``test=peak``, first synthesis of the bank
+     - ``WB_DEPTH`` 56, sized by a cycle model (``model/bank_cycle_model.py``)
+       so that a held cycle is rare in a whole stream of eight banks (3 of
+       100,000 single-bank runs). The area, 7,176 flops more than the plan's
+       4 entries, is in the sizes and fills the locked bank outline.
+     - bank cycle model, ``test=peak`` on 16 streams and a sweep of 200
+       further seeds, synthesis and placement of the bank (run 29)
    * - S2
      - A writeback entry can drain while an operation uses it. With the cache
        disabled and bucket X the only entry, an operation on X finds the entry

@@ -410,11 +410,6 @@ Other weaknesses stand in the repository.
 * The specification gives no limit on the skew between the levels. At SS the
   banks' port registers are clocked 14.6 to 27.0 ps before the mean of the
   top's port registers (run 16).
-* The specification, section Timing budgets, says that ``rst_n`` meets the
-  40% budget without an exception. The constraints instead bound it to 700 ps
-  with no hold check, as in the table above.
-* The specification, section Floorplan, puts ``u_bank_0`` to ``u_bank_3`` in
-  the lower row. The placement is as described at the top of this document.
 * The bench catches 29 of 30 mutants and 18 of 20 in control logic at the
   top, and 30 of 30 and 18 of 20 at the bank (runs 23 and 27). No survivor
   changes an output port in a run that the bench can reach, and

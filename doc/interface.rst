@@ -395,8 +395,9 @@ readout, modulo 2^32.
 
 Top counters 5, 6 and 7 count cycles that the testbench can see. A readout of
 one of them lies between the number of counted cycles before the edge that
-accepted the packet and the number before the edge at which the reply leaves.
-Counter 7 counts the cycles from the end of the internal reset (section Reset).
+accepted the packet and the number before the edge at which the reply leaves,
+both bounds included. Counter 7 is 0 after the fourth edge after ``rst_n``
+rises and adds one at every later edge (section Reset).
 Bank counter 6 depends on internal timing and is not predicted at the ports.
 Bank counters 1 to 5 depend on the cache state and are checked by the
 invariants above. A flush writes its entries to the macros directly, and these
@@ -526,9 +527,10 @@ No port accepts a transfer while the logic behind it is in reset. ``in_ready``
 and ``out_valid`` are 0 from one cycle before the internal reset is asserted
 until after the clear, and a bank receives no request until it has left reset
 and reported ``cfg_idle``. ``in_valid``, ``in_data`` and ``out_ready`` are
-ignored during reset. From the fifth edge after ``rst_n`` falls,
-``in_ready``, ``out_valid`` and ``out_reply`` are 0 and never unknown, also in a
-four-state simulation from power-up.
+ignored during reset. From the fifth edge after ``rst_n`` falls until
+``in_ready`` rises after the clear, ``in_ready``, ``out_valid`` and
+``out_reply`` are 0 and never unknown, also in a four-state simulation from
+power-up.
 
 Scan and modes
 ==============
@@ -564,13 +566,15 @@ chains 16 to 19. The chains are inserted in the netlist. In the RTL
 * The four flops of the reset synchronizer are not on a chain.
 * After shift, the state of the engine is undefined, and ``rst_n`` must be
   asserted before functional operation.
+* In ``func``, ``clk`` may stop high or low between any two edges and resume,
+  and no state is lost.
 
 Bank partition
 ==============
 
 Every ``mf_bank`` input is captured by a flop at the boundary, and every output
 comes from a flop. The input-queue entries serve as that flop for ``req_*``.
-The bank has the parameters ``HOT_DEPTH`` = 8 and ``WB_DEPTH`` = 32, and the
+The bank has the parameters ``HOT_DEPTH`` = 8 and ``WB_DEPTH`` = 56, and the
 top instantiates it without overrides.
 
 .. list-table:: ``mf_bank`` ports
@@ -693,6 +697,8 @@ latest until the flush has written back every cached bucket and the writeback
 queue is empty, and then 1. The top ignores ``cfg_idle`` in cycles n+1 to n+4,
 the length of the round trip, and waits for it from cycle n+5 on. A request that
 reaches the bank during a flush waits in the input queue until the flush ends.
+With ``req_valid`` high in cycle n, ``cfg_idle`` is 0 from cycle n+2, and it
+rises in the cycle after the bank has become empty.
 
 ``cnt_value`` shows the counter selected by ``cnt_select`` from the second cycle
 after ``cnt_select`` is set. A readout is taken while the bank is idle. Every
@@ -706,9 +712,12 @@ The bank captures ``rst_n`` in a flop, so its registers are reset one edge after
 the pin is sampled low and leave reset one edge after the pin is sampled high.
 During reset ``req_credit``, ``rsp_valid`` and ``cfg_idle`` are 0, and
 ``req_valid`` and ``cfg_flush`` are ignored. After reset the bank writes zeros to
-every row of both macros for 256 cycles and then raises ``cfg_idle``. The first
-request after reset is sent only after ``cfg_idle`` has risen, and its response
-shows four empty ways.
+every row of both macros for 256 cycles and then raises ``cfg_idle``: with
+``rst_n`` first high at the pin in cycle n, ``cfg_idle`` is 1 from cycle n+258.
+The top sends its first request after reset only once ``cfg_idle`` has risen,
+and its response shows four empty ways. A request that arrives during the clear
+is held in the input queue until the clear ends and is answered from empty
+buckets.
 
 Bank collisions
 ---------------
@@ -738,4 +747,5 @@ Bank collisions
        entry if that one has drained, and each response shows the previous
        insert.
    * - A request during a flush or the clear
-     - Held in the input queue until the flush or the clear ends.
+     - Held in the input queue until the flush or the clear ends; after the
+       clear it is answered from empty buckets.

@@ -335,7 +335,7 @@ in the other macro, and it is written to its macro on the same edge as the miss
 read (*Charcoal-MF Design Review*, R4).
 
 Only when no cached bucket lies in the other macro does the victim go to the
-writeback queue, which has ``WB_DEPTH`` = 32 entries. A queued entry is written
+writeback queue, which has ``WB_DEPTH`` = 56 entries. A queued entry is written
 to its macro in a cycle in which that macro has no other access. A miss that
 hits the queue takes the queued row into the cache, and the entry is freed. A
 bucket is never in the cache and in the queue at once.
@@ -451,47 +451,54 @@ That condition fails at random. Each miss allocates a bucket of one macro and
 evicts a bucket of the other, so the number of cached buckets that lie in the low
 macro does a random walk between 0 and ``HOT_DEPTH``. At either end a miss finds
 no victim in the other macro and queues its victim. A queued entry drains only
-in a cycle in which its macro is idle, which at one miss per cycle happens
-mainly on the rare cache hits. With the plan's four entries the writeback queue
-filled and the input queue was held, so a bank could not sustain one operation
-per cycle (*Charcoal-MF Design Review*, S1).
+in a cycle in which its macro is idle, and at most one drains per cycle. At one
+miss per cycle the two macros serve a read and a dirty write for almost every
+operation, so the queue drains only as fast as hits leave a macro idle, while
+the difference between the misses of the two macros fills it. When it is full,
+a miss that must queue its victim holds the input queue (section Bank
+pipeline). A bank offered one operation per cycle never regains a held cycle:
+each adds one cycle of latency to the later operations of that bank while the
+input stays busy, and once the two spare credits are spent, each costs the input
+one cycle. The 12-cycle limit leaves room for one held cycle per bank, so the
+queue is sized to make a held cycle rare in a whole stream of eight banks, not
+only in the mean (*Charcoal-MF Design Review*, S1).
 
-``WB_DEPTH`` is set to 32 from a cycle model of one bank,
+The macros leave no slack to recover with, since nearly every operation needs
+both of them. Only storage helps: every cache or queue entry holds a dirty row
+that waits for its macro, and it raises the hit rate, which leaves both macros
+idle. ``WB_DEPTH`` is set to 56 from a cycle model of one bank,
 ``model/bank_cycle_model.py``, on random buckets at one operation per cycle in
-runs of 1,200 operations.
+runs of 1,000 operations from reset, with at most one drain per cycle as in the
+RTL.
 
-.. list-table:: Runs with a held cycle, random buckets (200 runs)
+.. list-table:: Runs with a held cycle, random buckets (2,000 runs)
    :header-rows: 1
 
    * - ``WB_DEPTH``
      - ``HOT_DEPTH`` 8
      - ``HOT_DEPTH`` 12
      - ``HOT_DEPTH`` 14
-   * - 4
-     - 100%
-     - 100%
-     - 100%
-   * - 8
-     - 100%
-     - 98.5%
-     - 92.5%
-   * - 16
-     - 78%
-     - 53%
-     - 41%
-   * - 24
-     - 21%
-     - 7.5%
-     - 5%
    * - 32
-     - 2%
+     - 2.60%
+     - 0.65%
+     - 0.30%
+   * - 40
+     - 0.25%
+     - 0%
+     - 0%
+   * - 48 to 64
+     - 0%
      - 0%
      - 0%
 
-At ``HOT_DEPTH`` 12 and ``WB_DEPTH`` 32, 17 of 2,000 runs had a held cycle. A
-held cycle leaves one more request standing in that bank's input queue for the
-rest of the run. The two spare credits absorb it without a loss of rate, at the
-cost of one cycle of latency for the later operations of that bank.
+At ``HOT_DEPTH`` 8 and ``WB_DEPTH`` 56, 3 of 100,000 runs had a held cycle,
+which bounds the streams of eight banks with a held cycle at 0.024%.
+``HOT_DEPTH`` stays at 8, the depth that the bench's cache runs assume: a cache
+entry costs at least the flops of a queue entry, and within the accepted range
+of 8 to 14 a deeper cache does not reach the figure of the deeper queue (0.30%
+of runs held at 14 with 32 entries). The peak run (section Measurement) gives
+8.000 positions per cycle and 11 cycles in every stream of 201 seeds of the
+bench (run 29). The queue's area is in section Sizes.
 
 Window depth
 ------------
@@ -575,12 +582,13 @@ Measurement
 
 The rate is 8 times the number of beats accepted, divided by the cycles from the
 first acceptance to the last acceptance inclusive, with the source always
-offering a beat and ``out_ready`` high. The peak run uses 1,000 conflict-free
-beats (leaders in eight different banks, no equal keys) with random buckets and
-must reach 8.0. The workload run must reach 4.0. Latency is counted in edges
-from the edge that accepts a beat to the edge at which it leaves the output port
-with ``out_ready`` high, and is 10 for a conflict-free beat against the limit of
-12.
+offering a beat and ``out_ready`` high. The peak run measures 16 independent
+streams of 1,000 conflict-free beats (leaders in eight different banks, no equal
+keys) with random buckets, each after a reset, and every stream must reach 8.0.
+The workload run must reach 4.0. Latency is counted in edges from the edge that
+accepts a beat to the edge at which it leaves the output port with ``out_ready``
+high, and is 11 for a conflict-free beat against the limit of 12, in every
+stream of the peak run.
 
 Clocks and modes
 ================
@@ -689,11 +697,10 @@ Floorplan
 =========
 
 The die is a near-square rectangle. Two rows of four banks lie on either side of
-a horizontal spine that holds the top logic. The banks of the lower row are
-``u_bank_0`` to ``u_bank_3`` and those of the upper row ``u_bank_4`` to
-``u_bank_7``, each row from west to east. The upper row is placed upright and the
-lower row mirrored about the x axis, so that the pin edge of every bank faces the
-spine. Vertical channels of 10 um separate the banks (12 um at most), and a plain
+a horizontal spine that holds the top logic. Bank k (``u_bank_k``) lies in
+column k/2, counted from the west: the even banks stand upright in the upper
+row, north of the spine, and the odd banks are mirrored about the x axis in the
+lower row, south of it, so that the pin edge of every bank faces the spine. Vertical channels of 10 um separate the banks (12 um at most), and a plain
 routing strip 12 um wide lies between the east column of banks and the east
 edge.
 
@@ -834,8 +841,10 @@ The share is counted from the mean clock arrival at the registers, and the part
 left inside is the period less the external share and the setup uncertainty. The
 input stream has 40% because the front end abuts the block. The candidate output
 has 45% because the match verifier sits beyond the history buffer. ``rst_n``
-reaches only the first synchronizer flop and meets the 40% budget without an
-exception.
+reaches only the first flop of the two-flop reset synchronizer and is
+asynchronous to ``clk``, so the constraints bound it to 700 ps from the pin to
+that flop and check no hold on it: the synchronizer, not the budget, makes it
+safe, and the bound keeps the wire short.
 
 Every bank input is captured by a flop at the boundary and every bank output
 comes from a flop, so the bank's half of the period holds only a pin-to-flop or
@@ -910,11 +919,14 @@ leave about 870 ps for the row select, the tag compare, the insert and the write
 into the cache entry or the response register, before the 5% derate of those
 cells.
 
-The update stage selects its row among 12 cache entries, 32 writeback entries
+The update stage selects its row among 8 cache entries, 56 writeback entries
 and the SRAM data, compares the tags, inserts and writes in one cycle, and the
-lookup ahead of it compares the head's bucket with every entry. The deeper
-writeback queue widens both by 28 entries, and the slack of the loop is checked
-at the bank placement.
+lookup ahead of it compares the head's bucket with every entry. The writeback
+compare also decides whether the head reads a macro, and so whether a queued
+entry may drain. That decision drives only the macros' enables: the write data
+is the eviction's row, zeros in the clear, or else the drain candidate of that
+macro, which is used only when the macro writes. The slack of the loop is
+checked at the bank placement.
 
 The replay grant completes in one cycle and fans out to all eight lane registers
 and request muxes across the west half of the spine. The responses run from the
@@ -944,8 +956,8 @@ A response holds four positions and four match bits (68 flops).
      - 1,704
    * - ``mf_bank``
      - writeback queue
-     - 32 x 138 (was 4 x 138 = 552)
-     - 4,416
+     - 56 x 138 (4 x 138 = 552 in the plan)
+     - 7,728
    * - ``mf_bank``
      - input queue, pipeline, response register
      - 6 x 49 of queue, and the stage registers
@@ -983,31 +995,27 @@ A response holds four positions and four match bits (68 flops).
      - 8 x 32, 8 x 3, 8 x 4, 33, and control
      - about 390
 
-The writeback queue was deepened from 4 to 32 entries (*Charcoal-MF Design
-Review*, S1). The 28 added entries cost 3,864 flops, and each entry also needs
-two 128-bit read ports (lookup and drain) and its bucket compares, about 290
-cells of logic. The bank grows by about 12,100 cells for the queue and about 900
-for its counters, to about 37,000 cells at ``HOT_DEPTH`` 12. At ``HOT_DEPTH`` 8
-it is about 1,800 cells smaller. The top grows by the lane and beat fields of
-the return entries (about 1,900 cells), the beat-record queue (about 350) and
-its counters (about 900), to about 20,000 cells. The engine then holds about
-316,000 cells and 16 macros.
+The writeback queue holds 56 entries against the plan's 4 (*Charcoal-MF Design
+Review*, S1; section Peak rate). Each entry needs, besides its 138 flops, a
+clock gate, its bucket compares and its share of three 128-bit read ports
+(lookup and one drain port per macro); the synthesis counts are in the table
+below. The top grows by the lane and
+beat fields of the return entries (about 1,900 cells), the beat-record queue
+(about 350) and its counters (about 900), to about 20,000 cells.
 
 Cell area is estimated at 0.3645 um² for a scan flop (``SDFHx1``) and 0.10 um²
 on average for the other cells. This gives about 3,150 um² of cells for the
-planned bank and about 5,560 um² for the bank of this specification, and the
-outline in section Floorplan follows from that. The estimates are replaced by
-the first synthesis with scan. ``HOT_DEPTH`` is then set to bring the bank
-nearest the planned size, which with the deeper writeback queue means the low
-end of its accepted range. At ``HOT_DEPTH`` 8 the bank cycle model shows a held
-cycle in 2% of random runs (section Peak rate).
+planned bank and about 5,560 um² for a bank with 32 writeback entries, and
+the outline in section Floorplan follows from that. The outline is locked; the
+bank with 56 entries fills it as given in section Floorplan. ``HOT_DEPTH`` is
+set to bring the bank nearest the planned size, which means the low end of its
+accepted range, and ``WB_DEPTH`` by the peak rate (section Peak rate).
 
 The first synthesis in the flow (slow corner, LVT and RVT, before scan and
 placement buffers) gave the following counts. ``HOT_DEPTH`` was set to 8, the
-depth that brings the bank nearest its planned 24,000 cells. The peak run still
-shows no held cycle at 8 (8.000 positions per cycle), and the workload figure
-is the same at 8 and 12 (4.854), because the scheduler and not the cache limits
-it. Since the assembly was split over two cycles (section Pipeline), the
+depth that brings the bank nearest its planned 24,000 cells. The workload
+figure is the same at 8 and 12 (4.854), because the scheduler and not the cache
+limits it. Since the assembly was split over two cycles (section Pipeline), the
 workload gives 4.643 positions per cycle, because each beat holds its assembly
 slot one cycle longer.
 
@@ -1020,15 +1028,20 @@ slot one cycle longer.
      - flops
      - cell area (um²)
    * - ``mf_bank``
-     - ``HOT_DEPTH`` 12
+     - ``HOT_DEPTH`` 12, ``WB_DEPTH`` 32
      - 26,139
      - 6,973
      - 4,266
    * - ``mf_bank``
-     - ``HOT_DEPTH`` 8
+     - ``HOT_DEPTH`` 8, ``WB_DEPTH`` 32
      - 25,073
      - 6,379
      - 3,998 (4,463 with scan)
+   * - ``mf_bank``
+     - ``HOT_DEPTH`` 8, ``WB_DEPTH`` 56, with clock gates (run 29)
+     - 36,819
+     - 9,715
+     - 6,058 (6,766 with scan)
    * - ``charcoal_mf``
      - own logic, banks as black boxes
      - 33,147
@@ -1214,7 +1227,7 @@ this model.
      - ``HOT_DEPTH`` (8)
    * - writeback entries
      - 2
-     - ``WB_DEPTH`` (32)
+     - ``WB_DEPTH`` (56)
    * - input-queue entries
      - 2
      - ``BANK_QUEUE_DEPTH`` (6)

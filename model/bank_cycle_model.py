@@ -6,13 +6,14 @@ from workload import workload_beats
 
 BUCKETS = 512
 MACRO_ROWS = 256
-RUN_OPERATIONS = 1200
-RUN_SEEDS = 200
+RUN_OPERATIONS = 1000
+RUN_SEEDS = 2000
 HOT_DEPTHS = (8, 12, 14)
-WB_DEPTHS = (4, 8, 16, 24, 32)
-CHOSEN_HOT_DEPTH = 12
-CHOSEN_WB_DEPTH = 32
-CONFIRM_SEEDS = 2000
+WB_DEPTHS = (32, 40, 48, 56, 64)
+CHOSEN_HOT_DEPTH = 8
+CHOSEN_WB_DEPTH = 56
+CONFIRM_SEEDS = 100000
+BANKS = 8
 
 
 def macro_of(bucket):
@@ -46,13 +47,14 @@ class BankModel:
         return candidates[0], True
 
     def drain(self, busy, lookup):
+        # at most one entry drains per cycle, the low macro's first
         for macro in (0, 1):
             if busy[macro]:
                 continue
             for bucket in self.queue:
                 if macro_of(bucket) == macro and bucket not in (lookup, self.updated):
                     self.queue.remove(bucket)
-                    break
+                    return
 
     def cycle(self, bucket):
         self.cycles += 1
@@ -132,20 +134,25 @@ def sweep():
                 held.append(bank.held_cycles)
                 cycles += bank.cycles
             runs_held = sum(1 for count in held if count)
-            print("%-10d %-9d %-16.3f %-16.1f %d"
+            print("%-10d %-9d %-16.4f %-16.2f %d"
                   % (hot_depth, wb_depth, 100.0 * sum(held) / cycles, 100.0 * runs_held / RUN_SEEDS, max(held)))
 
 
 def confirm_chosen_depth():
-    # 200 runs resolve a share near 0.5% to a single run, so the chosen
-    # point is repeated on ten times as many seeds
+    # a peak stream loads eight banks at once, so a share of held runs that
+    # the sweep cannot resolve still matters; the chosen point is repeated on
+    # fifty times as many seeds, and the bound is the share that three held
+    # runs would give (95% confidence when none is seen)
     runs_held = 0
     for seed in range(CONFIRM_SEEDS):
         bank = BankModel(CHOSEN_HOT_DEPTH, CHOSEN_WB_DEPTH)
         bank.run(random_buckets(seed))
         runs_held += bank.held_cycles > 0
-    print("HOT_DEPTH %d, WB_DEPTH %d over %d runs: %d runs held (%.2f%%)"
+    share = max(runs_held, 3) / CONFIRM_SEEDS
+    print("HOT_DEPTH %d, WB_DEPTH %d over %d runs: %d runs held (%.4f%%)"
           % (CHOSEN_HOT_DEPTH, CHOSEN_WB_DEPTH, CONFIRM_SEEDS, runs_held, 100.0 * runs_held / CONFIRM_SEEDS))
+    print("streams of %d banks with a held cycle: at most %.3f%%"
+          % (BANKS, 100.0 * (1.0 - (1.0 - share) ** BANKS)))
 
 
 def workload_hit_rate():

@@ -1,4 +1,4 @@
-module mf_bank #(parameter HOT_DEPTH = 8, parameter WB_DEPTH = 32) (
+module mf_bank #(parameter HOT_DEPTH = 8, parameter WB_DEPTH = 56) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         req_valid,
@@ -206,6 +206,11 @@ wire [1:0]   sram_enable = read_macro | sram_write;
 wire [127:0] sram_low_data;
 wire [127:0] sram_high_data;
 
+// write data: the eviction's row, zeros in the clear, else the drain candidate;
+// the data is used only where sram_write is set, so the drain decision, which
+// waits for the writeback compare, drives the write enables and not the data
+wire [1:0] drain_data = ~evict_macro & {2{~clear_active}};
+
 wire [7:0] low_write_address = evict_macro[0] ? evict_bucket[7:0] : drain_low_address;
 wire [7:0] high_write_address = evict_macro[1] ? evict_bucket[7:0] : drain_high_address;
 wire [7:0] low_address = clear_active ? clear_row : (read_macro[0] ? head_bucket[7:0] : low_write_address);
@@ -216,7 +221,7 @@ mf_sram u_sram_low (
     .enable(sram_enable[0]),
     .write(sram_write[0]),
     .address(low_address),
-    .write_data(({128{evict_macro[0]}} & evict_row) | ({128{drain[0]}} & drain_low_row)),
+    .write_data(({128{evict_macro[0]}} & evict_row) | ({128{drain_data[0]}} & drain_low_row)),
     .read_data(sram_low_data)
 );
 
@@ -225,7 +230,7 @@ mf_sram u_sram_high (
     .enable(sram_enable[1]),
     .write(sram_write[1]),
     .address(high_address),
-    .write_data(({128{evict_macro[1]}} & evict_row) | ({128{drain[1]}} & drain_high_row)),
+    .write_data(({128{evict_macro[1]}} & evict_row) | ({128{drain_data[1]}} & drain_high_row)),
     .read_data(sram_high_data)
 );
 

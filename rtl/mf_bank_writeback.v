@@ -82,22 +82,31 @@ assign hit = (update_write & {DEPTH{head_same_as_update}}) | (raw_hit & ~update_
 assign full_after_update = ~|(~valid & ~({DEPTH{update_adds}} & free_slot));
 assign any_valid = |valid;
 
-// drain candidates, one per macro, never the head's or the update's bucket
-wire [DEPTH-1:0] eligible = valid & ~update_slot & ~({DEPTH{head_valid}} & raw_hit);
+// drain candidates, one per macro: the lowest valid entry other than the
+// update's; it is ready unless it holds the head's bucket. The candidate does
+// not wait for the head's compare, so neither does the row that it puts on the
+// macro's write data; only the ready bit does.
+wire [DEPTH-1:0] eligible = valid & ~update_slot;
+wire [DEPTH-1:0] head_slot = {DEPTH{head_valid}} & raw_hit;
 wire [DEPTH-1:0] low_slot;
 wire [DEPTH-1:0] high_slot;
+wire             low_any;
+wire             high_any;
 
 mf_bank_first #(.WIDTH(DEPTH)) u_low_candidate (
     .request(eligible & ~in_high),
     .first(low_slot),
-    .any(drain_ready[0])
+    .any(low_any)
 );
 
 mf_bank_first #(.WIDTH(DEPTH)) u_high_candidate (
     .request(eligible & in_high),
     .first(high_slot),
-    .any(drain_ready[1])
+    .any(high_any)
 );
+
+assign drain_ready[0] = low_any & ~|(low_slot & head_slot);
+assign drain_ready[1] = high_any & ~|(high_slot & head_slot);
 
 mf_bank_select #(.ENTRIES(DEPTH), .WIDTH(136)) u_low_read (
     .select(low_slot),

@@ -8,6 +8,7 @@ package charcoal_mf_tb_pkg;
   localparam int READY_EARLIEST = 260;
   localparam int READY_LATEST = 301;
   localparam int LATENCY_LIMIT = 12;
+  localparam int PEAK_STREAMS = 16;
   localparam int QUIET_LIMIT = 3000;
   localparam int MAX_ERRORS = 20;
   localparam int SLOTS = 4096;
@@ -1288,27 +1289,54 @@ module charcoal_mf_tb;
   endtask
 
 
-  // peak rate and latency
+  // peak rate and latency, on independent streams of random buckets
 
   task automatic test_peak();
     real rate;
-    power_up();
-    b.measure = 1'b1;
-    for (int n = 0; n < 1000; n++)
-      b.send_bytes(b.conflict_free_bytes());
-    b.measure = 1'b0;
-    wait_idle();
-    rate = 8.0 * b.measure_beats / (b.measure_last - b.measure_first + 1);
-    $display("INFO peak: %0d beats in %0d cycles, latency of the first beat %0d, largest %0d", b.measure_beats,
-             b.measure_last - b.measure_first + 1, b.latency_first, b.latency_max);
-    $display("FIGURE peak_positions_per_cycle %0.3f", rate);
-    $display("FIGURE latency_cycles %0d", b.latency_max);
-    if (b.measure_beats != 1000)
-      b.fail($sformatf("peak: %0d of 1000 beats measured", b.measure_beats));
-    if (rate < 8.0)
-      b.fail($sformatf("peak: %0.3f positions per cycle, below 8", rate));
-    if (b.latency_max > LATENCY_LIMIT)
-      b.fail($sformatf("peak: latency of %0d cycles, above %0d", b.latency_max, LATENCY_LIMIT));
+    real lowest_rate;
+    int  largest_latency;
+    int  missed;
+    int  seed;
+    if ($value$plusargs("seed=%d", seed))
+      b.random_state = 32'h2545F491 ^ 32'(seed * 7919);
+    lowest_rate = 8.0;
+    largest_latency = 0;
+    missed = 0;
+    for (int stream = 0; stream < PEAK_STREAMS; stream++) begin
+      if (stream == 0)
+        power_up();
+      else
+        pulse_reset(8, 0.5);
+      b.measure_first = -1;
+      b.measure_last = -1;
+      b.measure_beats = 0;
+      b.latency_first = -1;
+      b.latency_max = 0;
+      b.measure = 1'b1;
+      for (int n = 0; n < 1000; n++)
+        b.send_bytes(b.conflict_free_bytes());
+      b.measure = 1'b0;
+      wait_idle();
+      rate = 8.0 * b.measure_beats / (b.measure_last - b.measure_first + 1);
+      $display("INFO peak stream %0d: %0d beats in %0d cycles, latency of the first beat %0d, largest %0d", stream,
+               b.measure_beats, b.measure_last - b.measure_first + 1, b.latency_first, b.latency_max);
+      if (b.measure_beats != 1000)
+        b.fail($sformatf("peak stream %0d: %0d of 1000 beats measured", stream, b.measure_beats));
+      if (rate < 8.0 || b.latency_max > LATENCY_LIMIT)
+        missed++;
+      if (rate < lowest_rate)
+        lowest_rate = rate;
+      if (b.latency_max > largest_latency)
+        largest_latency = b.latency_max;
+    end
+    $display("INFO peak: %0d of %0d streams below 8 positions per cycle or above %0d cycles", missed, PEAK_STREAMS,
+             LATENCY_LIMIT);
+    $display("FIGURE peak_positions_per_cycle %0.3f", lowest_rate);
+    $display("FIGURE latency_cycles %0d", largest_latency);
+    if (lowest_rate < 8.0)
+      b.fail($sformatf("peak: %0.3f positions per cycle, below 8", lowest_rate));
+    if (largest_latency > LATENCY_LIMIT)
+      b.fail($sformatf("peak: latency of %0d cycles, above %0d", largest_latency, LATENCY_LIMIT));
   endtask
 
   // throughput workload

@@ -2,15 +2,15 @@
 export PRE_IO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/pins.tcl
 
 # global placement
-# The free area, the core less the macros and their halos, is 10,781 um2,
-# and the cells fill 43% of it (4,656 um2 before the clock tree, run 15). At
-# a target density of 0.60 the placer packed them into the column between
-# the macros' pin edges and left the south-west and south-east corners
-# empty; that column is where global routing ran hot and where the detailed
-# router's markers and its extra vias lay (runs/17-bank-route-cause.rst).
-# A target of 0.50 leaves room for the buffers that timing-driven placement
-# adds (6% in run 15) and spreads the cells over the whole free area.
-export PLACE_DENSITY ?= 0.50
+# The free area, the core less the macros and their halos, is 10,781 um2.
+# With the writeback queue of 56 entries the cells fill 63% of it at
+# synthesis with scan (6,810 um2), against 43% with 32 entries, so the
+# target density has to lie above that. A target of 0.70 leaves room for the
+# buffers that timing-driven placement adds (6% in run 15). At 43% a target
+# of 0.60 had packed the cells into the column between the macros' pin
+# edges (runs/17-bank-route-cause.rst); at 63% the cells fill the free area
+# whatever the target.
+export PLACE_DENSITY ?= 0.70
 
 # estimates before extraction: the layer RC fitted to the routed bank
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
