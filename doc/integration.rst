@@ -26,8 +26,12 @@ weaknesses that stand.
    ==================================  ==============================  ========
    die                                 393.216 by 388.260 um           04 to 17
    bank outline                        87.588 by 163.62 um             15
-   latency, key to candidates          11 cycles (limit 12)            16
-   rate, conflict-free beats           8.000 positions per cycle       16
+   latency, key to candidates          11 cycles (limit 12), largest   29
+                                       of 16 streams and of seeds 1
+                                       to 200
+   rate, conflict-free beats           8.000 positions per cycle,      29
+                                       lowest of 16 streams and of
+                                       seeds 1 to 200
    rate, throughput workload           4.643 positions per cycle       16
    ==================================  ==============================  ========
 

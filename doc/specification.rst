@@ -371,7 +371,10 @@ Lookup, sampled at edge 5
    edge 5, paired with the head's SRAM read (also when the head hits the
    writeback queue and reads nothing). When no such entry exists, the least
    recently used entry other than U's is copied into the lowest free writeback
-   entry at edge 5. A miss that does not hit the writeback queue reads its row
+   entry at edge 5. The free entry takes that row in every cycle in which the
+   cache is full and holds no victim in the other macro, so that its clock
+   gate does not wait for the head's decision, and it becomes valid only if
+   the head spills. A miss that does not hit the writeback queue reads its row
    from its macro at edge 5.
 
 Update, sampled at edge 6
@@ -396,10 +399,16 @@ cycle (section Timing budgets).
 
 Two rules keep the writeback queue consistent.
 
-* An entry drains only in a cycle in which its macro has no head read, victim
-  write, flush write or clear write, and only if its bucket differs from the
-  head's bucket (when the head advances in that cycle) and from U's bucket. At
-  most one entry drains per cycle, and one does whenever an entry is eligible.
+* At most one entry drains per cycle. The drain candidate is the
+  lowest-numbered valid entry other than U's in the preferred macro, or in the
+  other macro when the preferred one has none. The preferred macro is the
+  head's own when a victim write takes the other one, and otherwise the macro
+  that the head does not read. The candidate drains in a cycle in which its
+  macro has no head read, victim write, flush write or clear write, unless its
+  bucket is the head's and the head advances in that cycle. The candidate is
+  chosen without the head's writeback compare, so the row on the macros' write
+  data does not wait for it; only the drain decision, which drives the write
+  enables, does.
   Without the bucket rule, with the cache disabled and bucket X the only queued
   entry, an operation on X finds the entry in lookup and starts no SRAM read.
   The queue writes X to its idle macro on edge 5 and frees the slot, and the
@@ -492,7 +501,13 @@ RTL.
      - 0%
 
 At ``HOT_DEPTH`` 8 and ``WB_DEPTH`` 56, 3 of 100,000 runs had a held cycle,
-which bounds the streams of eight banks with a held cycle at 0.024%.
+which bounds the streams of eight banks with a held cycle at 0.024%. The
+bank's RTL, driven the same way by ``model/bank_hold_rate.sv`` (1,000 requests
+after reset, sent as the top sends them), held in 600 of 20,000 runs at 32
+entries and in none of 150,000 runs at 56 (run 29). A held cycle stays
+possible at 56, at the model's rate about once in 4,000 streams, and two held
+cycles in one bank, which the 12-cycle limit does not leave room for, are
+rarer still: the queue gives a rate, not a bound.
 ``HOT_DEPTH`` stays at 8, the depth that the bench's cache runs assume: a cache
 entry costs at least the flops of a queue entry, and within the accepted range
 of 8 to 14 a deeper cache does not reach the figure of the deeper queue (0.30%
@@ -1490,8 +1505,12 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The clock period comes from
    * - run
      - content
    * - ``test=peak``
-     - 1,000 conflict-free beats with random buckets, peak rate and latency, at
-       most six requests outstanding per bank (M2)
+     - 16 streams of 1,000 conflict-free beats with random buckets, each after
+       a reset, with ``out_ready`` high; the lowest rate of the 16 and the
+       largest latency, and every stream must reach 8.0 positions per cycle
+       and 12 cycles (8.000 and 11 at seed 0, and in all 3,200 streams of seeds
+       1 to 200, run 29); ``+seed=N`` draws another 16 streams; at most six
+       requests outstanding per bank (M2)
    * - ``test=workload``
      - the throughput workload, its rate and the activity for power
    * - ``test=conflicts``

@@ -130,12 +130,14 @@ wire [WB_DEPTH-1:0] slot_hit;
 wire                wb_full_after_update;
 wire                wb_any_valid;
 wire                spill;
-wire [1:0]          drain_ready;
-wire [1:0]          drain;
-wire [7:0]          drain_low_address;
-wire [127:0]        drain_low_row;
-wire [7:0]          drain_high_address;
-wire [127:0]        drain_high_row;
+wire                spill_capture;
+wire                hold;
+wire                drain_prefer_high;
+wire                drain_ready;
+wire                drain_high;
+wire                drain;
+wire [7:0]          drain_address;
+wire [127:0]        drain_row;
 wire [127:0]        slot_row;
 
 mf_bank_writeback #(.DEPTH(WB_DEPTH)) u_writeback (
@@ -144,6 +146,7 @@ mf_bank_writeback #(.DEPTH(WB_DEPTH)) u_writeback (
     .scan_en(scan_en),
     .cache_enable(cache_enable),
     .head_valid(head_valid),
+    .head_held(hold),
     .head_bucket(head_bucket),
     .head_same_as_update(head_same_as_update),
     .update_valid(update_valid),
@@ -154,12 +157,13 @@ mf_bank_writeback #(.DEPTH(WB_DEPTH)) u_writeback (
     .spill(spill),
     .spill_bucket(evict_bucket),
     .spill_row(evict_row),
+    .spill_capture(spill_capture),
+    .prefer_high(drain_prefer_high),
     .drain_ready(drain_ready),
+    .drain_high(drain_high),
     .drain(drain),
-    .drain_low_address(drain_low_address),
-    .drain_low_row(drain_low_row),
-    .drain_high_address(drain_high_address),
-    .drain_high_row(drain_high_row),
+    .drain_address(drain_address),
+    .drain_row(drain_row),
     .row(slot_row),
     .write_bucket(update_bucket),
     .write_row(new_row)
@@ -172,7 +176,7 @@ wire cache_miss = cache_enable & ~any_cache_hit;
 wire evicts = cache_miss & ~any_free;
 wire spill_needed = evicts & ~victim_in_other_macro;
 wire slot_needed = cache_enable ? spill_needed : ~any_slot_hit;
-wire hold = clear_active | flushing | (slot_needed & wb_full_after_update);
+assign hold = clear_active | flushing | (slot_needed & wb_full_after_update);
 wire sram_miss = ~any_cache_hit & ~any_slot_hit;
 wire read = head_go & sram_miss;
 
@@ -184,6 +188,15 @@ wire [HOT_DEPTH-1:0] head_entry = any_cache_hit ? cache_hit : (any_free ? free_e
 
 assign head_go = head_valid & ~hold;
 assign spill = head_go & spill_needed;
+
+// the drain candidate lies in the macro that stays idle where it can: the
+// head's own macro when a victim write takes the other one (the head may then
+// hit the queue and read nothing), else the other macro
+assign drain_prefer_high = victim_write ? head_bucket[8] : ~head_bucket[8];
+
+// the writeback queue captures the victim whenever the head could spill, and
+// keeps it only if the head spills
+assign spill_capture = head_valid & cache_enable & ~any_free & ~victim_in_other_macro;
 
 // flush, one entry per cycle while the update stage is empty
 assign flush_step = flushing & ~update_valid;
@@ -198,10 +211,10 @@ wire [1:0] flush_macro = {flush_write & evict_bucket[8], flush_write & ~evict_bu
 wire [1:0] evict_macro = victim_macro | flush_macro;
 wire [1:0] macro_busy = read_macro | evict_macro | {2{clear_active}};
 
-assign drain[0] = drain_ready[0] & ~macro_busy[0];
-assign drain[1] = drain_ready[1] & ~macro_busy[1] & ~drain[0];
+assign drain = drain_ready & ~(drain_high ? macro_busy[1] : macro_busy[0]);
 
-wire [1:0]   sram_write = evict_macro | drain | {2{clear_active}};
+wire [1:0]   drain_macro = {drain & drain_high, drain & ~drain_high};
+wire [1:0]   sram_write = evict_macro | drain_macro | {2{clear_active}};
 wire [1:0]   sram_enable = read_macro | sram_write;
 wire [127:0] sram_low_data;
 wire [127:0] sram_high_data;
@@ -211,8 +224,8 @@ wire [127:0] sram_high_data;
 // waits for the writeback compare, drives the write enables and not the data
 wire [1:0] drain_data = ~evict_macro & {2{~clear_active}};
 
-wire [7:0] low_write_address = evict_macro[0] ? evict_bucket[7:0] : drain_low_address;
-wire [7:0] high_write_address = evict_macro[1] ? evict_bucket[7:0] : drain_high_address;
+wire [7:0] low_write_address = evict_macro[0] ? evict_bucket[7:0] : drain_address;
+wire [7:0] high_write_address = evict_macro[1] ? evict_bucket[7:0] : drain_address;
 wire [7:0] low_address = clear_active ? clear_row : (read_macro[0] ? head_bucket[7:0] : low_write_address);
 wire [7:0] high_address = clear_active ? clear_row : (read_macro[1] ? head_bucket[7:0] : high_write_address);
 
@@ -221,7 +234,7 @@ mf_sram u_sram_low (
     .enable(sram_enable[0]),
     .write(sram_write[0]),
     .address(low_address),
-    .write_data(({128{evict_macro[0]}} & evict_row) | ({128{drain_data[0]}} & drain_low_row)),
+    .write_data(({128{evict_macro[0]}} & evict_row) | ({128{drain_data[0]}} & drain_row)),
     .read_data(sram_low_data)
 );
 
@@ -230,7 +243,7 @@ mf_sram u_sram_high (
     .enable(sram_enable[1]),
     .write(sram_write[1]),
     .address(high_address),
-    .write_data(({128{evict_macro[1]}} & evict_row) | ({128{drain_data[1]}} & drain_high_row)),
+    .write_data(({128{evict_macro[1]}} & evict_row) | ({128{drain_data[1]}} & drain_row)),
     .read_data(sram_high_data)
 );
 
@@ -306,7 +319,7 @@ assign events[1] = head_go & any_cache_hit;
 assign events[2] = head_go & any_slot_hit;
 assign events[3] = read;
 assign events[4] = read & victim_write;
-assign events[5] = |drain;
+assign events[5] = drain;
 assign events[6] = head_valid & ~head_go;
 assign events[7] = flush_done;
 

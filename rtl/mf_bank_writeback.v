@@ -4,6 +4,7 @@ module mf_bank_writeback #(parameter DEPTH = 32) (
     input  wire             scan_en,
     input  wire             cache_enable,
     input  wire             head_valid,
+    input  wire             head_held,
     input  wire [8:0]       head_bucket,
     input  wire             head_same_as_update,
     input  wire             update_valid,
@@ -14,12 +15,13 @@ module mf_bank_writeback #(parameter DEPTH = 32) (
     input  wire             spill,
     input  wire [8:0]       spill_bucket,
     input  wire [127:0]     spill_row,
-    output wire [1:0]       drain_ready,
-    input  wire [1:0]       drain,
-    output wire [7:0]       drain_low_address,
-    output wire [127:0]     drain_low_row,
-    output wire [7:0]       drain_high_address,
-    output wire [127:0]     drain_high_row,
+    input  wire             spill_capture,
+    input  wire             prefer_high,
+    output wire             drain_ready,
+    output wire             drain_high,
+    input  wire             drain,
+    output wire [7:0]       drain_address,
+    output wire [127:0]     drain_row,
     output wire [127:0]     row,
     input  wire [8:0]       write_bucket,
     input  wire [127:0]     write_row
@@ -44,8 +46,11 @@ wire             update_writes = update_valid & ~cache_enable;
 wire             update_adds = update_writes & ~update_from_slot;
 wire [DEPTH-1:0] update_take = {DEPTH{cache_enable}} & update_slot;
 wire [DEPTH-1:0] update_write = ({DEPTH{update_writes}} & update_slot) | ({DEPTH{update_adds}} & free_slot);
+// a spill's row is captured into the lowest free entry in every cycle in which
+// the head could spill, so the entries' clock gates do not wait for the head's
+// decision; the entry becomes valid only if the head spills
 wire [DEPTH-1:0] spill_write = {DEPTH{spill}} & free_slot;
-wire [DEPTH-1:0] entry_write = spill_write | update_write;
+wire [DEPTH-1:0] entry_write = ({DEPTH{spill_capture}} & free_slot) | update_write;
 
 // entries
 genvar w;
@@ -82,12 +87,14 @@ assign hit = (update_write & {DEPTH{head_same_as_update}}) | (raw_hit & ~update_
 assign full_after_update = ~|(~valid & ~({DEPTH{update_adds}} & free_slot));
 assign any_valid = |valid;
 
-// drain candidates, one per macro: the lowest valid entry other than the
-// update's; it is ready unless it holds the head's bucket. The candidate does
-// not wait for the head's compare, so neither does the row that it puts on the
-// macro's write data; only the ready bit does.
+// drain candidate: the lowest valid entry other than the update's, of the
+// preferred macro where it has one, else of the other; it is ready unless it
+// holds the bucket of a head that advances. A held head never blocks the drain,
+// so a full queue always frees an entry, and the head reads its macro after
+// the drain. The candidate does not wait for the head's compare, so neither
+// does the row that it puts on the macros' write data; only the ready bit does.
 wire [DEPTH-1:0] eligible = valid & ~update_slot;
-wire [DEPTH-1:0] head_slot = {DEPTH{head_valid}} & raw_hit;
+wire [DEPTH-1:0] head_slot = {DEPTH{head_valid & ~head_held}} & raw_hit;
 wire [DEPTH-1:0] low_slot;
 wire [DEPTH-1:0] high_slot;
 wire             low_any;
@@ -105,28 +112,25 @@ mf_bank_first #(.WIDTH(DEPTH)) u_high_candidate (
     .any(high_any)
 );
 
-assign drain_ready[0] = low_any & ~|(low_slot & head_slot);
-assign drain_ready[1] = high_any & ~|(high_slot & head_slot);
+assign drain_high = prefer_high ? high_any : ~low_any;
 
-mf_bank_select #(.ENTRIES(DEPTH), .WIDTH(136)) u_low_read (
-    .select(low_slot),
+wire [DEPTH-1:0] drain_slot = drain_high ? high_slot : low_slot;
+
+assign drain_ready = (low_any | high_any) & ~|(drain_slot & head_slot);
+
+mf_bank_select #(.ENTRIES(DEPTH), .WIDTH(136)) u_drain_read (
+    .select(drain_slot),
     .data(drain_data),
-    .out({drain_low_address, drain_low_row})
+    .out({drain_address, drain_row})
 );
 
-mf_bank_select #(.ENTRIES(DEPTH), .WIDTH(136)) u_high_read (
-    .select(high_slot),
-    .data(drain_data),
-    .out({drain_high_address, drain_high_row})
-);
-
-wire [DEPTH-1:0] drained = ({DEPTH{drain[0]}} & low_slot) | ({DEPTH{drain[1]}} & high_slot);
+wire [DEPTH-1:0] drained = {DEPTH{drain}} & drain_slot;
 
 always @(posedge clk) begin
     if (!reset_n)
         valid <= {DEPTH{1'b0}};
     else
-        valid <= (valid & ~drained & ~update_take) | entry_write;
+        valid <= (valid & ~drained & ~update_take) | spill_write | update_write;
 end
 
 // update read port

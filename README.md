@@ -11,23 +11,26 @@ and the bank partition `mf_bank`, hardened once and placed eight times.
 
 ![The routed top: eight banks in two rows around the spine, with the outputs in the east strip](doc/images/charcoal_mf_routed.png)
 
-The design is signed off at both levels in both revisions, released as
-`v1.0`. Run 27, one `make signoff` from a clean checkout with an empty build
-folder at commit e053aff, took 5 h 0 min 21 s on 14 threads and gave SIGNOFF PASS
+Release `v1.0` (commit e053aff) is signed off at both levels in both
+revisions: run 27, one `make signoff` from a clean checkout, gave SIGNOFF PASS
 for the bank `mf_bank` and the top `charcoal_mf` at 0.82 GHz (1219.5 ps) and,
 after two ECO rounds on the frozen routed databases, for their speed-bin
-revisions `mf_bank_eco` and `charcoal_mf_eco` at 0.85 GHz (1176.5 ps). Every
-own check passed. The netlist is frozen at e053aff. Known misses and
-weaknesses are in the Status section below and in *Charcoal-MF Integration*,
-section Known misses.
+revisions `mf_bank_eco` and `charcoal_mf_eco` at 0.85 GHz (1176.5 ps).
+
+The present main is not signed off. Its bank's writeback queue has 56
+entries (32 in release 1.0), so that a bank offered one operation per cycle
+keeps the peak rate and the latency on random streams, and both levels are
+being laid out and signed off again (run 29). Until that run ends, the layout
+figures below that name run 27 are those of release 1.0. Known misses and weaknesses are in the Status section below and
+in *Charcoal-MF Integration*, section Known misses.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| peak rate, conflict-free beats | at least 8.0 positions per cycle | 8.000 | bench `test=peak`, commit 12637f6 |
+| peak rate, conflict-free beats | at least 8.0 positions per cycle in every stream | 8.000, the lowest of the peak run's 16 streams; no stream below 8.0 in the 3,200 streams of seeds 1 to 200 | bench `test=peak` and `scripts/peak_sweep.sh 1 200`, run 29 |
 | workload rate | at least 4.0 positions per cycle | 4.643 | bench `test=workload`, commit 12637f6 |
-| latency, key to candidates | at most 12 cycles | 11 | bench `test=peak`, commit 12637f6 |
+| latency, key to candidates | at most 12 cycles in every stream | 11, the largest of the peak run's 16 streams and of seeds 1 to 200 | bench `test=peak` and `scripts/peak_sweep.sh 1 200`, run 29 |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30, 18 of 20 in control logic; bank 30 of 30, 18 of 20 | runs 23 and 27 |
 | bank setup at SS, 1219.5 ps | WNS at least 0 | +17.6 ps at sign-off and on the routed database, +64.1 ps at global route | run 27, commit e053aff |
@@ -72,12 +75,16 @@ the bench and the mutants.
 
 ## Netlist freeze and release
 
-The netlist is frozen at commit e053aff, the commit of run 27, whose one
+Release `v1.0` is tagged on commit e053aff, the commit of run 27, whose one
 `make signoff` from a clean checkout gave SIGNOFF PASS at both levels in both
-revisions. The speed-bin revision starts from that run's routed databases;
-its recorded rounds are in `runs/speed-bin-rounds.rst`. Release `v1.0` is
-tagged on e053aff. From there on the base revision's netlist, outlines,
-partition pins and macro placement change only with a new release.
+revisions; its speed-bin rounds on that run's routed databases are recorded in
+`runs/speed-bin-rounds.rst`. The netlist frozen there changed once, for the
+bank's writeback queue (56 entries), with the outlines, partition pins and
+macro placement kept. Both levels are laid out again from that change, and
+the speed-bin rounds run again on the new routed databases (run 29). The ECO
+scripts in `eco/` and the flow's ECO stages find their changes on whatever
+routed database they are given, so none is tied to release 1.0's databases;
+each round is recorded with the run that made it.
 
 ## Tools
 
