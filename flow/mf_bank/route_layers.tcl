@@ -13,3 +13,14 @@ set_global_routing_layer_adjustment M6 0.1
 if { $::env(MAX_ROUTING_LAYER) eq "M7" } {
   set_global_routing_layer_adjustment M7 0.15
 }
+
+# setup repair after global routing, in the bank only
+# The repair visits the worst 10% of the endpoints inside the setup margin
+# instead of all. With the 56-entry writeback queue, 7,317 endpoints lay
+# inside the 63 ps margin at the bank's global route (run 29). The repair had
+# met the margin on the worst path by its 240th endpoint, and it then went on
+# at about 40 endpoints a minute, which would have taken three hours. This
+# runs at the start of the stage, so only the global route stage reads it.
+if { $::env(DESIGN_NAME) eq "mf_bank" } {
+  set ::env(TNS_END_PERCENT) 10
+}
