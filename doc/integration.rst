@@ -16,8 +16,10 @@ in *Charcoal-MF Specification*. Run numbers refer to *Charcoal-MF Run Records*.
 Release 1.0 is signed off. In run 27, one ``make signoff`` from a clean
 checkout at commit e053aff, the bank and the top gave SIGNOFF PASS in the base
 revision at 1219.5 ps and in the speed-bin revision at 1176.5 ps, and every
-own check passed. Section Known misses lists the thin margins and the
-weaknesses that stand.
+own check passed. The present design, whose bank has 56 writeback entries
+instead of 32, is not signed off: its bank misses timing at global route (run
+29). Section Known misses lists that miss, the thin margins of release 1.0 and
+the weaknesses that stand.
 
 .. table:: Outline and measured behaviour
 
@@ -360,6 +362,19 @@ both levels and both revisions in 9 min 54 s.
 
 Known misses
 ============
+
+The present design is not signed off. Its bank, with 56 writeback entries,
+one drain read and a spill captured ahead of the head's decision, was laid out
+in run 29 and misses timing at its global route: setup -56.5 ps at SS on 445
+endpoints, worst on the update's row write into the writeback entries (with
+the cache disabled the update writes its row into the queue, so the insert's
+result now loads 56 entries), and hold -19.0 ps at FF on the victim's row from
+a cache entry into the low macro's write data, whose clock arrives 57.9 ps
+after the entry's. Neither level is routed or signed off from this design. The
+bank fills 70% of its locked outline (53% in the plan). At 56 entries a held
+cycle stays possible: the bank cycle model holds in 3 of 100,000 runs, about
+one peak stream in 4,000, and the 12-cycle limit leaves room for one held
+cycle per bank.
 
 Release 1.0 has no open sign-off item: run 27 gave SIGNOFF PASS for both
 levels in both revisions, and every own check passed. The items that earlier

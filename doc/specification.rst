@@ -721,7 +721,9 @@ edge.
 
 The numbers below are the trial plan. The outline is fixed at RTL freeze from a
 partition utilization of 53%, measured as standard-cell and macro area over core
-area on the placed netlist with scan.
+area on the placed netlist with scan. The outline is locked; with the
+writeback queue at 56 entries (section Peak rate) the placed bank fills 70% of
+the same core (run 29), and its placement density is set to 0.70.
 
 .. list-table:: Trial outline
    :header-rows: 1
@@ -1012,8 +1014,8 @@ A response holds four positions and four match bits (68 flops).
 
 The writeback queue holds 56 entries against the plan's 4 (*Charcoal-MF Design
 Review*, S1; section Peak rate). Each entry needs, besides its 138 flops, a
-clock gate, its bucket compares and its share of three 128-bit read ports
-(lookup and one drain port per macro); the synthesis counts are in the table
+clock gate, its bucket compares and its share of two 128-bit read ports (the
+update's read and the drain read); the synthesis counts are in the table
 below. The top grows by the lane and
 beat fields of the return entries (about 1,900 cells), the beat-record queue
 (about 350) and its counters (about 900), to about 20,000 cells.
@@ -1053,10 +1055,11 @@ slot one cycle longer.
      - 6,379
      - 3,998 (4,463 with scan)
    * - ``mf_bank``
-     - ``HOT_DEPTH`` 8, ``WB_DEPTH`` 56, with clock gates (run 29)
-     - 36,819
+     - ``HOT_DEPTH`` 8, ``WB_DEPTH`` 56, with clock gates and one drain read
+       (run 29)
+     - 30,173
      - 9,715
-     - 6,058 (6,766 with scan)
+     - 5,220 (5,928 with scan)
    * - ``charcoal_mf``
      - own logic, banks as black boxes
      - 33,147

@@ -13,6 +13,7 @@ runs="${2:-150000}"
 jobs="${3:-4}"
 work=build/bank-hold-rate/wb$depth
 mkdir -p "$work"
+rm -f "$work"/job*.log
 verilator --binary -j "$jobs" --timing -Wno-fatal -Wno-lint -Wno-style -DWB_DEPTH="$depth" \
     --top-module bank_hold_rate -o bank_hold_rate --Mdir "$work/obj" \
     sim/asap7_cells.v sim/fakeram_256x128.v rtl/mf_bank.v rtl/mf_bank_*.v rtl/mf_sram.v rtl/mf_clock_gate.v \

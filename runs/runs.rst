@@ -450,3 +450,14 @@ ps, areas in um² of the core.
      -
      -
      -
+   * - 29
+     - ``mf_bank``
+     - defcb67
+     - writeback queue at 56 entries, one drain read, spill captured ahead (4f859d8); global route repair on the worst 10% of the endpoints: global route, no overflow; misses setup and hold; not signed off
+     - -56.5 at global route (445 endpoints)
+     - -99.5 at global route
+     - -45,234.6 at global route
+     - -19.0 at FF at global route
+     - 0
+     -
+     - 70% of the core placed; cells 5,928 um² at synthesis with scan

@@ -17,11 +17,12 @@ for the bank `mf_bank` and the top `charcoal_mf` at 0.82 GHz (1219.5 ps) and,
 after two ECO rounds on the frozen routed databases, for their speed-bin
 revisions `mf_bank_eco` and `charcoal_mf_eco` at 0.85 GHz (1176.5 ps).
 
-The present main is not signed off. Its bank's writeback queue has 56
+**The present main is not signed off.** Its bank's writeback queue has 56
 entries (32 in release 1.0), so that a bank offered one operation per cycle
-keeps the peak rate and the latency on random streams, and both levels are
-being laid out and signed off again (run 29). Until that run ends, the layout
-figures below that name run 27 are those of release 1.0. Known misses and weaknesses are in the Status section below and
+keeps the peak rate and the latency on random streams. The bank laid out from
+it misses setup and hold at its global route (run 29, Status below), and
+neither level has been signed off from this RTL. The layout figures below that
+name run 27 are those of release 1.0. Known misses and weaknesses are in the Status section below and
 in *Charcoal-MF Integration*, section Known misses.
 
 ## Targets and results
@@ -43,11 +44,11 @@ in *Charcoal-MF Integration*, section Known misses.
 | top hold | no violation | +3.0 ps at SS and +8.2 ps at FF at sign-off | run 27, commit e053aff |
 | top slew at SS | at most 320 ps | no pin over (19 pins, 454.5 ps in run 19) | run 27 |
 | flat timing, both levels | no violation | func: setup +19.0 ps and hold +3.4 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS, +9.0 ps at FF; at 1176.5 ps setup +7.5 ps, hold +3.4 ps at SS and +5.9 ps at FF | run 27 |
-| bank partition utilization | 53% | 53.1% placed with scan | run 10 |
+| bank partition utilization | 53% | 70% placed with scan, in the locked outline (53.1% with 32 writeback entries, run 10) | run 29 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
 | SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels in the base revision; 0.01% at both levels after the ECO | run 27 |
-| bank cells | about 24,000 | 25,073 at synthesis | run 10 |
+| bank cells | about 24,000 | 30,173 at synthesis with 56 writeback entries (25,073 with 32, run 10) | run 29 |
 | top cells of its own | about 17,000 (corrected to about 41,000 by unit in the specification) | 40,870 at synthesis | runs 16 and 17 |
 | static IR drop in a bank | at most 1.0% | 0.30% | run 27 |
 | bank power, workload at TT | | 15.9 mW (16.3 mW in the speed-bin revision) | run 27 |
@@ -104,6 +105,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`:
 | `make ci` | the test command: bench, coverage and mutants, the bank through global placement with its checks, the bank views, and the early sign-off runs of both levels |
 | `make signoff` | both levels from the RTL to GDS, the routed bank views, the whole sign-off run of each level and the own checks below, side by side where their inputs allow; it prints a line per step with its wall time, writes `build/signoff-logs/steps.tsv` and ends with `N passed, N failed` |
 | `make model` | the two Murphi protocol models, outside CI |
+| `scripts/peak_sweep.sh FIRST LAST [JOBS]` | the bench's peak run (16 streams) for seeds FIRST to LAST in Verilator; fails on any stream below 8.0 positions per cycle or above 12 cycles |
+| `model/bank_hold_rate.sh [WB_DEPTH] [RUNS] [JOBS]` | the bank's RTL on random runs of 1,000 operations at one per cycle: the runs with a held cycle; fails on a run that hangs |
 | `make final-bank`, `make final-top` | one level to its GDS and final netlist; the top reads the bank views in `build/charcoal_mf/bank_views` (`make bank-views-routed`) |
 | `make four-state` | the four-state Icarus simulation from power-up, in which no control output may be unknown after reset |
 | `make vt-share VT_ODB=...` | the share of cells by threshold flavour, failing above the SLVT bound |
@@ -153,41 +156,43 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Closed: specification, interface and design review, the two protocol models,
-the reference model, the RTL of both levels (frozen), the testbench with eleven
-runs, coverage and the mutant check, constraints of both levels and both modes,
-scan chains of both levels stitched a clock leaf at a time, clock trees of both
-levels, the routed bank views, the hand-off views (`make views`), the
-integration notes, the own checks (four-state simulation, SLVT share, scan
-shift of all chains, flat timing, port skew, floorplans and the M7 bands, rail
-feeds), sign-off of both levels in both revisions, and release `v1.0`.
+Closed in release `v1.0` (e053aff): specification, interface and design
+review, the two protocol models, the reference model, the RTL of both levels,
+the testbench, coverage and the mutant check, constraints of both levels and
+both modes, scan chains and clock trees of both levels, the routed bank views,
+the hand-off views, the integration notes, the own checks, and sign-off of
+both levels in both revisions (run 27, 5 h 0 min 21 s on 14 threads from a
+clean checkout; record in `runs/`).
 
-Run 27 (record in `runs/`), the closing run at commit e053aff, 5 h 0 min 21 s on
-14 threads:
-
-- Bank: SIGNOFF PASS, rebuilt as in runs 21, 23 and 26 (setup +17.6 ps, hold
-  +6.0 ps, clock slew 43.8 ps at TT, detailed route 18 min 58 s). Its
-  speed-bin revision met 1176.5 ps with 3 threshold swaps (0.01% of its
-  instances, +6.9 ps) and gave SIGNOFF PASS.
-- Top: routed in 6 passes (1 h 3 min), setup +20.9 ps and hold +3.0 ps at
-  sign-off, clock slew 39.0 ps at TT, port skew 55.9 ps at SS against
-  61.0 ps: SIGNOFF PASS. The port-register step now reads the scan ports,
-  which closed run 26's early register. The revision met 1176.5 ps with 3
-  threshold swaps (+6.5 ps) and gave SIGNOFF PASS.
-- Flat timing of both levels passes in both modes at SS and FF, in both
-  revisions.
+Since then the bank's writeback queue has 56 entries, one drain read, and a
+spill captured ahead of the head's decision (run 29). The bench passes every
+run, and its peak run passes on all 16 streams and on every stream of seeds 1
+to 200 (`scripts/peak_sweep.sh`); the bank's RTL held in none of 150,000
+random runs (`model/bank_hold_rate.sh`).
 
 Open:
 
+- **The present main is not signed off.** The bank laid out from the 56-entry
+  queue (run 29, commit defcb67) misses timing at its global route: setup
+  -56.5 ps at SS (445 endpoints) on the update's row write into the queue
+  entries, and hold -19.0 ps at FF on the victim's row into the low macro's
+  write data. Neither level has been routed or signed off from this RTL; the
+  layout figures in the table that name run 27 are release 1.0's, with 32
+  queue entries.
+- A held cycle stays possible at 56 entries: the bank cycle model holds in 3
+  of 100,000 runs, about one stream of eight banks in 4,000, and the latency
+  limit leaves room for one held cycle per bank.
+- The bank's utilization is 70% of its locked outline, against the plan's
+  53%.
 - The bank loses 46.5 ps of setup from global route to the routed database
-  (target about 20 ps). Run 28 traced it to the estimate's layer capacitance
-  over the whole bank (extraction 10.7% above it on nets of 10 um or more, M2
-  read at 0.111 fF/um against 0.211 fitted), not to vias; timed with the
-  fitted values, the bank's global routes read +1.5 ps against +17.6 ps
-  routed. The fit is not applied: it changes both levels' placement inputs,
-  and the netlist is frozen.
+  (target about 20 ps; release 1.0, run 27). Run 28 traced it to the
+  estimate's layer capacitance over the whole bank (extraction 10.7% above it
+  on nets of 10 um or more, M2 read at 0.111 fF/um against 0.211 fitted), not
+  to vias; timed with the fitted values, release 1.0's global routes read
+  +1.5 ps against +17.6 ps routed. The fit is not applied.
 - The top's hold repair at 20 ps of margin adds about 9,650 buffers, up to 17
-  on one input wire, and lengthens its tree stage and detailed route.
+  on one input wire, and lengthens its tree stage and detailed route (release
+  1.0).
 - The hash takes a key's bank bits almost only from its three low bytes, so the
   fourth byte moves a key among one or two banks at most. The rates are met;
   `model/bank_spread.py` measures the spread (*Charcoal-MF Integration*,
