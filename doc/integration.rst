@@ -370,7 +370,9 @@ endpoints, worst on the update's row write into the writeback entries (with
 the cache disabled the update writes its row into the queue, so the insert's
 result now loads 56 entries), and hold -19.0 ps at FF on the victim's row from
 a cache entry into the low macro's write data, whose clock arrives 57.9 ps
-after the entry's. Neither level is routed or signed off from this design. The
+after the entry's. Routed, the bank read -82.4 ps of setup (-16.5 ps after
+threshold swaps), and its ECO stage stopped on its own width-and-place check.
+Neither level is signed off from this design. The
 bank fills 70% of its locked outline (53% in the plan). At 56 entries a held
 cycle stays possible: the bank cycle model holds in 3 of 100,000 runs, about
 one peak stream in 4,000, and the 12-cycle limit leaves room for one held

@@ -129,7 +129,25 @@ the stage). ``make timing-grt-bank`` on the result:
    TIMING period 1176.5 ps: setup WNS -99.5 ps, TNS -45234.6 ps at slow, hold WNS -19.0 ps, TNS -136.3 ps at fast, 1441 setup endpoints failing
 
 The bank does not meet timing at its global route, so this layout cannot be
-signed off, and the top was not laid out on it.
+signed off, and the top was not laid out on it. The bank was still routed, to
+measure the loss: the detailed route converged to 0 violations in 35 min 35 s
+on 14 threads, and the ECO stage read the routed and extracted database:
+
+.. code-block:: text
+
+   [INFO FLW-0920] ECO before: setup WNS -82.4 ps, TNS -24382.0 ps at slow, hold WNS 2.1 ps, TNS 0.0 ps at fast
+   [INFO FLW-0920] ECO swapped: setup WNS -16.5 ps, TNS -326.7 ps at slow, hold WNS 2.1 ps, TNS 0.0 ps at fast
+   [INFO FLW-0920] ECO hold swapped: setup WNS -16.5 ps, TNS -326.7 ps at slow, hold WNS 6.0 ps, TNS 0.0 ps at fast
+   [INFO FLW-0920] ECO slew swapped: setup WNS -16.5 ps, TNS -326.7 ps at slow, hold WNS 6.0 ps, TNS 0.0 ps at fast
+   [ERROR FLW-0923] ECO: a cell changed width or place.
+
+The route lost 25.9 ps of setup against the global route (46.5 ps in release
+1.0's bank). The threshold swaps left -16.5 ps, 22 hold swaps took hold to
++6.0 ps, and 34 pins stood over the slew limit at slow (32 after the slew
+step, which swapped ``wire13270`` to ``BUFx24_ASAP7_75t_L``). Applying the 165
+swaps then stopped on the stage's own check that every swap keeps each cell's
+width and place; which cell broke it was not traced in this run, and it stays
+open with the rest.
 
 * Setup: the worst paths run from ``update_slot`` through the update stage's
   row select, compare and insert into the row inputs of the writeback

@@ -453,11 +453,11 @@ ps, areas in um² of the core.
    * - 29
      - ``mf_bank``
      - defcb67
-     - writeback queue at 56 entries, one drain read, spill captured ahead (4f859d8); global route repair on the worst 10% of the endpoints: global route, no overflow; misses setup and hold; not signed off
-     - -56.5 at global route (445 endpoints)
+     - writeback queue at 56 entries, one drain read, spill captured ahead (4f859d8); global route repair on the worst 10% of the endpoints: global route, no overflow; misses setup and hold; routed (35 min 35 s) at -82.4, -16.5 after threshold swaps; the ECO stage stopped on its width-and-place check (FLW-0923); not signed off
+     - -56.5 at global route (445 endpoints); -82.4 routed
      - -99.5 at global route
      - -45,234.6 at global route
-     - -19.0 at FF at global route
+     - -19.0 at FF at global route; +2.1 routed
      - 0
-     -
+     - 0 router
      - 70% of the core placed; cells 5,928 um² at synthesis with scan

@@ -176,7 +176,10 @@ Open:
   queue (run 29, commit defcb67) misses timing at its global route: setup
   -56.5 ps at SS (445 endpoints) on the update's row write into the queue
   entries, and hold -19.0 ps at FF on the victim's row into the low macro's
-  write data. Neither level has been routed or signed off from this RTL; the
+  write data. Routed anyway to measure the loss, the bank read -82.4 ps
+  (-16.5 ps after threshold swaps, 34 pins over the slew limit), and its ECO
+  stage stopped on its own width-and-place check. Neither level has been
+  signed off from this RTL, and the top was not laid out on this bank; the
   layout figures in the table that name run 27 are release 1.0's, with 32
   queue entries.
 - A held cycle stays possible at 56 entries: the bank cycle model holds in 3
