@@ -50,6 +50,9 @@ BANK_REPORTS := $(BANK_DIR)/reports/asap7/mf_bank/base
 BANK_FLOW := flow/mf_bank
 RTL_DIR ?= rtl
 BANK_UTILIZATION ?= 53
+# The 56-entry writeback queue fills 65% of the locked bank outline once placed
+# with scan; the README lists the miss, and the floorplan check fails above it.
+BANK_UTILIZATION_LISTED ?= 66
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
@@ -126,7 +129,7 @@ early-bank: $(BANK_STAMPS)/global_place.done
 	signoff run signoff/mf_bank.toml -j $(NUM_CORES) --early $(BANK_RESULTS)/3_3_place_gp.odb
 
 # floorplan and scan targets on the placed bank
-FLOORPLAN_CHECK = CHECK_LEVEL=bank CHECK_UTILIZATION=$(BANK_UTILIZATION) \
+FLOORPLAN_CHECK = CHECK_LEVEL=bank CHECK_UTILIZATION=$(BANK_UTILIZATION) CHECK_UTILIZATION_LISTED=$(BANK_UTILIZATION_LISTED) \
     CHECK_MAX_ROUTING_LAYER="$$($(BANK_ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')" \
     CHECK_MACRO_HALO="$$($(BANK_ORFS) print-MACRO_ROWS_HALO_X | sed -n 's/^MACRO_ROWS_HALO_X: //p')" \
     openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl

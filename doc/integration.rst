@@ -373,7 +373,7 @@ a cache entry into the low macro's write data, whose clock arrives 57.9 ps
 after the entry's. Routed, the bank read -82.4 ps of setup (-16.5 ps after
 threshold swaps), and its ECO stage stopped on its own width-and-place check.
 Neither level is signed off from this design. The
-bank fills 70% of its locked outline (53% in the plan). At 56 entries a held
+bank fills 65.0% of its locked outline once placed (53% in the plan). At 56 entries a held
 cycle stays possible: the bank cycle model holds in 3 of 100,000 runs, about
 one peak stream in 4,000, and the 12-cycle limit leaves room for one held
 cycle per bank.

@@ -112,8 +112,8 @@ The bank's layout at 4f859d8 and defcb67
 ``make final-bank NUM_CORES=14`` rebuilt the bank from the RTL. Synthesis gave
 30,173 cells and 9,715 flops, 5,220 um² of cells (5,928 um² with scan). The
 placement density is 0.70, since the cells fill 63% of the free area at
-synthesis; the placed bank fills 70% of its locked core (9,871 um² with the
-macros) at setup +46.1 ps. The clock-tree stage took 24 min 22 s and ended at
+synthesis; the placed bank fills 65.0% of its locked core (9,135 um² with the
+macros; 70.8% after the clock tree and its repair) at setup +46.1 ps. The clock-tree stage took 24 min 22 s and ended at
 +2.0 ps. Global routing needed 5 extra iterations and ended without overflow
 (M3 69% used, M2 56%).
 

@@ -460,4 +460,4 @@ ps, areas in um² of the core.
      - -19.0 at FF at global route; +2.1 routed
      - 0
      - 0 router
-     - 70% of the core placed; cells 5,928 um² at synthesis with scan
+     - 65.0% of the core placed (9,135 um²); cells 5,928 um² at synthesis with scan

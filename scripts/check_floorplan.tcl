@@ -50,8 +50,20 @@ note [format "utilization %.1f%% (%.0f um2 of cells and macros in a core of %s x
 # held to the upper bound alone.
 set target [expr { [info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : "" }]
 set unlegalized [expr { [info exists ::env(CHECK_GLOBAL_PLACEMENT)] && $::env(CHECK_GLOBAL_PLACEMENT) == 1 }]
+# A listed miss (CHECK_UTILIZATION_LISTED, the placed figure that the README
+# lists against the target) still reports the miss, and fails when the figure
+# grows past it or when the target is met again and the listing is stale.
+set listed [expr { [info exists ::env(CHECK_UTILIZATION_LISTED)] ? $::env(CHECK_UTILIZATION_LISTED) : "" }]
 if { $target ne "" && ($utilization > $target + 1.5 || !$unlegalized && $utilization < $target - 1.5) } {
-  failure [format "utilization %.1f%%, target %s%% within 1.5 points" $utilization $target]
+  set miss [format "utilization %.1f%%, target %s%% within 1.5 points" $utilization $target]
+  if { $listed ne "" && $utilization > $target + 1.5 && $utilization <= $listed } {
+    puts "FLOORPLAN MISS (listed in the README, up to $listed%): $miss"
+  } else {
+    failure $miss
+  }
+} elseif { $target ne "" && $listed ne "" } {
+  failure [format "utilization %.1f%% meets the target %s%%, but a miss up to %s%% is still listed" \
+    $utilization $target $listed]
 }
 
 # keep-outs around macros

@@ -44,7 +44,7 @@ in *Charcoal-MF Integration*, section Known misses.
 | top hold | no violation | +3.0 ps at SS and +8.2 ps at FF at sign-off | run 27, commit e053aff |
 | top slew at SS | at most 320 ps | no pin over (19 pins, 454.5 ps in run 19) | run 27 |
 | flat timing, both levels | no violation | func: setup +19.0 ps and hold +3.4 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS, +9.0 ps at FF; at 1176.5 ps setup +7.5 ps, hold +3.4 ps at SS and +5.9 ps at FF | run 27 |
-| bank partition utilization | 53% | 70% placed with scan, in the locked outline (53.1% with 32 writeback entries, run 10) | run 29 |
+| bank partition utilization | 53% | missed: 65.0% placed with scan (9,135 um²), in the locked outline (53.1% with 32 writeback entries, run 10); CI's floorplan check reports it as a listed miss and fails above 66% | run 29 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
 | SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels in the base revision; 0.01% at both levels after the ECO | run 27 |
@@ -185,8 +185,11 @@ Open:
 - A held cycle stays possible at 56 entries: the bank cycle model holds in 3
   of 100,000 runs, about one stream of eight banks in 4,000, and the latency
   limit leaves room for one held cycle per bank.
-- The bank's utilization is 70% of its locked outline, against the plan's
-  53%.
+- The bank's utilization is 65.0% of its locked outline once placed with
+  scan (run 29), against the requirements' 53%. The die area is the
+  specification's limit, so the outline cannot grow; the floorplan check in CI
+  reports the figure as a listed miss and fails when it rises above 66% or
+  meets the target again.
 - The bank loses 46.5 ps of setup from global route to the routed database
   (target about 20 ps; release 1.0, run 27). Run 28 traced it to the
   estimate's layer capacitance over the whole bank (extraction 10.7% above it
