@@ -377,11 +377,16 @@ Lookup, sampled at edge 5
    the head spills. A miss that does not hit the writeback queue reads its row
    from its macro at edge 5.
 
+   The row of a cache hit or a writeback hit is read in lookup and loaded
+   into the update's row register at edge 5. No write of edge 5 reaches a hit
+   entry other than the one that U writes, so the row is the one that the
+   entry holds in update. A head on U's bucket takes U's updated row into the
+   register instead.
+
 Update, sampled at edge 6
-   The row is selected from the cache entry, the writeback entry or the SRAM
-   read data. The tags are compared with the request's tag, the members are
-   inserted, and the four ways and their match bits are loaded into the
-   response register with ``rsp_valid``. With the cache enabled, the updated
+   The row is the row register or the SRAM read data. The tags are compared
+   with the request's tag, the members are inserted, and the four ways and
+   their match bits are loaded into the response register with ``rsp_valid``. With the cache enabled, the updated
    row, its bucket and its valid bit are written into the operation's cache
    entry, which becomes most recently used, and a writeback entry that it hit is
    freed. With the cache disabled, the updated row goes into the writeback
@@ -402,13 +407,16 @@ Two rules keep the writeback queue consistent.
 * At most one entry drains per cycle. The drain candidate is the
   lowest-numbered valid entry other than U's in the preferred macro, or in the
   other macro when the preferred one has none. The preferred macro is the
-  head's own when a victim write takes the other one, and otherwise the macro
-  that the head does not read. The candidate drains in a cycle in which its
-  macro has no head read, victim write, flush write or clear write, unless its
-  bucket is the head's and the head advances in that cycle. The candidate is
-  chosen without the head's writeback compare, so the row on the macros' write
-  data does not wait for it; only the drain decision, which drives the write
-  enables, does.
+  head's own when a victim write may take the other one (the cache is full and
+  holds a victim in that macro), and otherwise the macro that the head does
+  not read. The candidate drains in a cycle in which its macro has no head
+  read, flush write or clear write and is not the macro that a victim write
+  may take, unless its bucket is the head's and the head advances in that
+  cycle. The candidate and the write data are chosen without the head's
+  compares, so the row on the macros' write data waits for none of them; only
+  the drain decision and the victim write, which drive the write enables, do.
+  A macro that a victim write may take therefore stays idle when the head hits
+  the cache after all.
   Without the bucket rule, with the cache disabled and bucket X the only queued
   entry, an operation on X finds the entry in lookup and starts no SRAM read.
   The queue writes X to its idle macro on edge 5 and frees the slot, and the
@@ -722,8 +730,9 @@ edge.
 The numbers below are the trial plan. The outline is fixed at RTL freeze from a
 partition utilization of 53%, measured as standard-cell and macro area over core
 area on the placed netlist with scan. The outline is locked; with the
-writeback queue at 56 entries (section Peak rate) the placed bank fills 70% of
-the same core (run 29), and its placement density is set to 0.70.
+writeback queue at 56 entries (section Peak rate) the placed bank fills 65.0%
+of the same core (run 29), which misses the 53%, and its placement density is
+set to 0.70.
 
 .. list-table:: Trial outline
    :header-rows: 1
@@ -936,14 +945,18 @@ leave about 870 ps for the row select, the tag compare, the insert and the write
 into the cache entry or the response register, before the 5% derate of those
 cells.
 
-The update stage selects its row among 8 cache entries, 56 writeback entries
-and the SRAM data, compares the tags, inserts and writes in one cycle, and the
-lookup ahead of it compares the head's bucket with every entry. The writeback
-compare also decides whether the head reads a macro, and so whether a queued
-entry may drain. That decision drives only the macros' enables: the write data
-is the eviction's row, zeros in the clear, or else the drain candidate of that
-macro, which is used only when the macro writes. The slack of the loop is
-checked at the bank placement.
+The lookup compares the head's bucket with every entry and reads the hit
+entry's row, among 8 cache entries and 56 writeback entries, into the update's
+row register. The update stage takes that register or the SRAM data, compares
+the tags, inserts and writes in one cycle; its one-cycle loop runs from the row
+register, through the insert, back into it for a head on the same bucket, so
+the selects over the entries stay out of the loop. The writeback compare also
+decides whether the head reads a macro, and so whether a queued entry may
+drain. That decision drives only the macros' enables: the write data is the
+eviction's row in a macro that a victim write may take or a flush writes,
+zeros in the clear, or else the drain candidate of that macro, and neither the
+data nor the candidate waits for a compare. The slack of the loop is checked
+at the bank placement.
 
 The replay grant completes in one cycle and fans out to all eight lane registers
 and request muxes across the west half of the spine. The responses run from the
@@ -969,16 +982,16 @@ A response holds four positions and four match bits (68 flops).
      - flops
    * - ``mf_bank``
      - hot cache
-     - 12 x 138, and 48 of LRU state
-     - 1,704
+     - 8 x 138, and 28 of LRU state
+     - 1,132
    * - ``mf_bank``
      - writeback queue
      - 56 x 138 (4 x 138 = 552 in the plan)
      - 7,728
    * - ``mf_bank``
      - input queue, pipeline, response register
-     - 6 x 49 of queue, and the stage registers
-     - about 630
+     - 6 x 49 of queue, the stage registers and the 128-bit row register
+     - about 760
    * - ``mf_bank``
      - counters
      - 8 x 32, and the readout register
@@ -1015,7 +1028,7 @@ A response holds four positions and four match bits (68 flops).
 The writeback queue holds 56 entries against the plan's 4 (*Charcoal-MF Design
 Review*, S1; section Peak rate). Each entry needs, besides its 138 flops, a
 clock gate, its bucket compares and its share of two 128-bit read ports (the
-update's read and the drain read); the synthesis counts are in the table
+lookup's row read and the drain read); the synthesis counts are in the table
 below. The top grows by the lane and
 beat fields of the return entries (about 1,900 cells), the beat-record queue
 (about 350) and its counters (about 900), to about 20,000 cells.
@@ -1226,7 +1239,8 @@ It holds the input queue, the update-stage register, the cache entries with
 their LRU ages, the writeback queue, both macros with their read-data
 registers, and the cache enable, flush and clear state, with only the stalls and
 bypasses of section Bank pipeline. The rules of that section were settled by
-this model.
+this model. The update-stage register carries the row read at lookup, and a
+head on the update's bucket takes the update's new row, as in the RTL.
 
 .. list-table:: Bank model size
    :header-rows: 1
@@ -1256,7 +1270,11 @@ this model.
 In each cycle the environment may send one request on any bucket, pulse
 ``cfg_flush`` with a new cache enable while the bank is idle, and choose which
 eligible writeback entry drains, so every drain arbitration that the RTL may
-use is covered. One reset may come after the first clear. At power-up every
+use is covered. The model drains in every cycle that has an eligible entry;
+the RTL drains only its one candidate, and not into a macro that a victim
+write may take, so it can leave a drain for a later cycle where the model
+makes it. Such runs are not covered by the model, only by the bench and by
+``model/bank_hold_rate.sh``. One reset may come after the first clear. At power-up every
 macro row is unknown, so a read before the end of the clear fails.
 
 The model checks the following.
@@ -1273,7 +1291,10 @@ The model checks the following.
   16 cycles, so every flush and clear finishes.
 
 The design passes with 1,195,538 states and 5,631,420 rule firings in 21 to 33
-seconds. Every faulty variant fails within 0.2 seconds.
+seconds (27 seconds with the row read at lookup, run 30). Every faulty variant
+fails within 0.2 seconds; variant 7, which gives a head on the update's bucket
+the entry's row from before the update, fails on reading a row that the entry
+does not hold yet.
 
 The model leaves out the tags and the tag compare, which are a function of the
 selected row, and the counters, scan, more than one drain per cycle, and a
@@ -1334,6 +1355,15 @@ after the first.
        the flush writes it, a second access to one macro and a stale row.
      - macro access count, response data
      - ``test=config``
+   * - B6
+     - head on the update's bucket takes the update's new row (variant 7)
+     - Two requests on X back to back, with the cache on (the second hits U's
+       cache entry) or off (it hits the writeback entry that U writes). The
+       faulty bank loads the entry's row from before the first insert into the
+       row register, and the second misses the first one's position.
+     - response data (the model reads an undefined row)
+     - ``test=cache``; also ``workload``, ``conflicts``, ``random``,
+       ``wbdrain`` and ``golden`` (run 30)
 
 Message model
 -------------

@@ -83,9 +83,9 @@ reg                 update_valid;
 reg [8:0]           update_bucket;
 reg [15:0]          update_tag;
 reg [HOT_DEPTH-1:0] update_entry;
-reg                 update_from_cache;
 reg [WB_DEPTH-1:0]  update_slot;
 reg [1:0]           update_from_sram;
+reg [127:0]         update_row;
 
 wire head_same_as_update = update_valid & (head_bucket == update_bucket);
 
@@ -119,7 +119,7 @@ mf_bank_cache #(.DEPTH(HOT_DEPTH)) u_cache (
     .any_valid(cache_any_valid),
     .evict_bucket(evict_bucket),
     .evict_row(evict_row),
-    .row_select(update_entry & {HOT_DEPTH{update_from_cache}}),
+    .row_select(cache_hit),
     .row(cache_row),
     .write_bucket(update_bucket),
     .write_row(new_row)
@@ -181,8 +181,13 @@ wire sram_miss = ~any_cache_hit & ~any_slot_hit;
 wire read = head_go & sram_miss;
 
 // with a victim in the other macro no spill is needed, so only the clear or a flush holds the head;
-// writing head_go out this way keeps the writeback compare off the macro write data select
+// writing head_go out this way keeps the writeback compare off the macro write enables
 wire victim_write = head_valid & ~clear_active & ~flushing & evicts & victim_in_other_macro;
+
+// a victim write is possible when the cache is full and holds a victim in the
+// other macro; only the cache compare decides whether it happens, so this bit,
+// which does not wait for any compare, steers the write data and the drain
+wire victim_possible = head_valid & ~clear_active & ~flushing & cache_enable & ~any_free & victim_in_other_macro;
 
 wire [HOT_DEPTH-1:0] head_entry = any_cache_hit ? cache_hit : (any_free ? free_entry : victim_entry);
 
@@ -190,9 +195,9 @@ assign head_go = head_valid & ~hold;
 assign spill = head_go & spill_needed;
 
 // the drain candidate lies in the macro that stays idle where it can: the
-// head's own macro when a victim write takes the other one (the head may then
-// hit the queue and read nothing), else the other macro
-assign drain_prefer_high = victim_write ? head_bucket[8] : ~head_bucket[8];
+// head's own macro when a victim write may take the other one (the head may
+// then hit the queue or the cache and read nothing), else the other macro
+assign drain_prefer_high = victim_possible ? head_bucket[8] : ~head_bucket[8];
 
 // the writeback queue captures the victim whenever the head could spill, and
 // keeps it only if the head spills
@@ -211,18 +216,24 @@ wire [1:0] flush_macro = {flush_write & evict_bucket[8], flush_write & ~evict_bu
 wire [1:0] evict_macro = victim_macro | flush_macro;
 wire [1:0] macro_busy = read_macro | evict_macro | {2{clear_active}};
 
-assign drain = drain_ready & ~(drain_high ? macro_busy[1] : macro_busy[0]);
+// write data: the eviction's row in a macro that a victim write may take or
+// that a flush writes, zeros in the clear, else the drain candidate. The data
+// is used only where sram_write is set, and neither its select nor the drain
+// candidate waits for a compare; the compares drive the write enables only. A
+// macro whose data is the eviction's row takes no drain, even when the head
+// then hits the cache and the victim stays.
+wire [1:0] victim_data = {victim_possible & ~head_bucket[8], victim_possible & head_bucket[8]};
+wire [1:0] evict_data = victim_data | flush_macro;
+wire [1:0] drain_blocked = macro_busy | evict_data;
+
+assign drain = drain_ready & ~(drain_high ? drain_blocked[1] : drain_blocked[0]);
 
 wire [1:0]   drain_macro = {drain & drain_high, drain & ~drain_high};
 wire [1:0]   sram_write = evict_macro | drain_macro | {2{clear_active}};
 wire [1:0]   sram_enable = read_macro | sram_write;
 wire [127:0] sram_low_data;
 wire [127:0] sram_high_data;
-
-// write data: the eviction's row, zeros in the clear, else the drain candidate;
-// the data is used only where sram_write is set, so the drain decision, which
-// waits for the writeback compare, drives the write enables and not the data
-wire [1:0] drain_data = ~evict_macro & {2{~clear_active}};
+wire [127:0] drain_or_clear = {128{~clear_active}} & drain_row;
 
 wire [7:0] low_write_address = evict_macro[0] ? evict_bucket[7:0] : drain_address;
 wire [7:0] high_write_address = evict_macro[1] ? evict_bucket[7:0] : drain_address;
@@ -234,7 +245,7 @@ mf_sram u_sram_low (
     .enable(sram_enable[0]),
     .write(sram_write[0]),
     .address(low_address),
-    .write_data(({128{evict_macro[0]}} & evict_row) | ({128{drain_data[0]}} & drain_row)),
+    .write_data(evict_data[0] ? evict_row : drain_or_clear),
     .read_data(sram_low_data)
 );
 
@@ -243,7 +254,7 @@ mf_sram u_sram_high (
     .enable(sram_enable[1]),
     .write(sram_write[1]),
     .address(high_address),
-    .write_data(({128{evict_macro[1]}} & evict_row) | ({128{drain_data[1]}} & drain_row)),
+    .write_data(evict_data[1] ? evict_row : drain_or_clear),
     .read_data(sram_high_data)
 );
 
@@ -260,11 +271,15 @@ always @(posedge clk) begin
     end
 end
 
+// The row of a cache or writeback hit is read at lookup, since no write of
+// edge 5 reaches a hit entry other than the one that U writes; a head on U's
+// bucket takes U's updated row instead. The update's one-cycle loop then
+// runs from this register, and the hit entries' selects stay out of it.
 always @(posedge clk) begin
     update_bucket <= head_bucket;
     update_tag <= head_tag;
-    update_from_cache <= any_cache_hit;
     update_from_sram <= {sram_miss & head_bucket[8], sram_miss & ~head_bucket[8]};
+    update_row <= head_same_as_update ? new_row : (cache_row | slot_row);
 end
 
 wire [63:0] new_position;
@@ -282,7 +297,7 @@ mf_bank_lanes u_lanes (
 
 // update: row select, compare and insert, sampled at edge 6
 wire [127:0] sram_row = ({128{update_from_sram[0]}} & sram_low_data) | ({128{update_from_sram[1]}} & sram_high_data);
-wire [127:0] row = cache_row | slot_row | sram_row;
+wire [127:0] row = update_row | sram_row;
 
 mf_bank_insert u_insert (
     .clk(clk),

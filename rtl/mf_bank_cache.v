@@ -131,7 +131,7 @@ wire [DEPTH-1:0] victim_for_high_head = low_victim ? low_oldest : spill_oldest;
 assign victim_in_other_macro = head_bucket[8] ? low_victim : high_victim;
 assign victim_entry = head_bucket[8] ? victim_for_high_head : victim_for_low_head;
 
-// read ports: eviction (victim, spill or flush) and update
+// read ports: eviction (victim, spill or flush) and the head's hit
 mf_bank_select #(.ENTRIES(DEPTH), .WIDTH(137)) u_evict_read (
     .select(flushing ? flush_entry : victim_entry),
     .data(data),

@@ -133,9 +133,9 @@ always @(posedge clk) begin
         valid <= (valid & ~drained & ~update_take) | spill_write | update_write;
 end
 
-// update read port
+// lookup read port: the row of the head's hit
 mf_bank_select #(.ENTRIES(DEPTH), .WIDTH(128)) u_update_read (
-    .select(update_slot),
+    .select(hit),
     .data(data),
     .out(row)
 );

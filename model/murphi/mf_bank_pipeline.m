@@ -5,6 +5,7 @@
 --   4  writeback drain not excluded for the buckets in lookup and update
 --   5  input queue not held while a flush runs
 --   6  writeback queue never drained, to show that the drain check can fail
+--   7  a head on the update's bucket takes the hit entry's row at lookup, not the update's new row
 const
   VARIANT : 0;
 
@@ -50,6 +51,7 @@ type
     source : source_t;
     entry : entry_t;
     slot : slot_t;
+    row : row_t;
   end;
 
   bank_t : record
@@ -190,14 +192,14 @@ begin
         broken := true;
         return;
       endif;
-      row := s.cache[u.entry].row;
+      row := u.row;
     case from_writeback:
       if !(s.writeback[u.slot].valid & s.writeback[u.slot].bucket = u.bucket) then
         assert !checking "writeback entry gone before update";
         broken := true;
         return;
       endif;
-      row := s.writeback[u.slot].row;
+      row := u.row;
     case from_sram:
       row := s.sram_out;
     endswitch;
@@ -350,6 +352,17 @@ begin
     next.update.valid := true;
     next.update.bucket := head.bucket;
     next.update.position := head.position;
+    -- the row of a cache or writeback hit is read at lookup; a head on the
+    -- update's bucket takes the update's new row, which lands at this edge
+    if cache_hit | slot_hit then
+      if s.update.valid & s.update.bucket = head.bucket & VARIANT != 7 then
+        next.update.row := new_row;
+      elsif cache_hit then
+        next.update.row := s.cache[hit_entry].row;
+      else
+        next.update.row := s.writeback[hit_slot].row;
+      endif;
+    endif;
     if cache_hit then
       next.update.source := from_cache;
       next.update.entry := hit_entry;

@@ -31,6 +31,7 @@ model:
 	$(call model_run,bank_pipeline_v4,mf_bank_pipeline,$(call variant,4),fail)
 	$(call model_run,bank_pipeline_v5,mf_bank_pipeline,$(call variant,5),fail)
 	$(call model_run,bank_pipeline_v6,mf_bank_pipeline,$(call variant,6),fail)
+	$(call model_run,bank_pipeline_v7,mf_bank_pipeline,$(call variant,7),fail)
 	$(call model_run,messages_c1_r1,mf_messages,$(call flow_control,1,1),pass)
 	$(call model_run,messages_c1_r2,mf_messages,$(call flow_control,1,2),pass)
 	$(call model_run,messages_c2_r1,mf_messages,$(call flow_control,2,1),pass)
