@@ -44,8 +44,35 @@ foreach inst [$block getInsts] {
 # read back from the wires and stopped on RSZ-0074, so only swaps are made.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -allow_congestion
-repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_size_down \
+  -skip_buffer_removal -skip_last_gasp -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 report_eco swapped
+
+# twins only
+# The resizer also sized cells up under -sequence vt_swap (run 29: SDFHx1 to
+# SDFHx2 and SDFHx4, BUFx6f to BUFx12f, INVx1 to INVx2), which changes their
+# width, and eco_apply.tcl then stopped on FLW-0923. The other moves are
+# switched off, and every change that is still not the same cell at another
+# threshold voltage is taken back here.
+proc vt_base { master } {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    continue
+  }
+  set routed [dict get $before $name]
+  set master [[$inst getMaster] getName]
+  if { $master ne $routed && [vt_base $master] ne [vt_base $routed] } {
+    replace_cell [get_cells $name] $routed
+    incr resized
+  }
+}
+utl::info FLW 996 "ECO: $resized size changes of the setup repair taken back, threshold swaps kept."
+report_eco "swapped, twins only"
 
 # hold by swaps
 # A path that misses hold at the fast corner, or holds less than the flow's
@@ -216,7 +243,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if { ![dict exists $before $name] } {
-    utl::error FLW 923 "ECO: repair added $name, which a swap-only ECO cannot."
+    utl::error FLW 997 "ECO: repair added $name, which a swap-only ECO cannot."
   }
   if { [dict get $before $name] ne $master } {
     puts $channel [list $name [dict get $before $name] $master]
