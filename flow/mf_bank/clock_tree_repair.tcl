@@ -247,6 +247,11 @@ report_clock_latency
 # repair
 # The buffer limit is raised from the default 20% of the instances
 # (RSZ-0060), which a hold margin of 16 ps overran on the scan links.
+# The setup repair visits the worst 10% of the endpoints inside the margin,
+# as at the global route: in run 30 it had the worst path at +34.9 ps after
+# about 950 endpoints, and then went on through the 6,986 endpoints inside
+# the 63 ps margin at about 30 a minute without changing it.
+set ::env(TNS_END_PERCENT) 10
 repair_design_helper
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
