@@ -17,8 +17,9 @@ Release 1.0 is signed off. In run 27, one ``make signoff`` from a clean
 checkout at commit e053aff, the bank and the top gave SIGNOFF PASS in the base
 revision at 1219.5 ps and in the speed-bin revision at 1176.5 ps, and every
 own check passed. The present design, whose bank has 56 writeback entries
-instead of 32, is not signed off: its bank misses timing at global route (run
-29). Section Known misses lists that miss, the thin margins of release 1.0 and
+instead of 32, is not signed off: its bank, routed in run 30, meets timing at
+1219.5 ps but fails sign-off on slew at 29 scan-enable pins, and the top has
+not been laid out on it. Section Known misses lists that miss, the thin margins of release 1.0 and
 the weaknesses that stand.
 
 .. table:: Outline and measured behaviour
@@ -364,19 +365,19 @@ Known misses
 ============
 
 The present design is not signed off. Its bank, with 56 writeback entries,
-one drain read and a spill captured ahead of the head's decision, was laid out
-in run 29 and misses timing at its global route: setup -56.5 ps at SS on 445
-endpoints, worst on the update's row write into the writeback entries (with
-the cache disabled the update writes its row into the queue, so the insert's
-result now loads 56 entries), and hold -19.0 ps at FF on the victim's row from
-a cache entry into the low macro's write data, whose clock arrives 57.9 ps
-after the entry's. Routed, the bank read -82.4 ps of setup (-16.5 ps after
-threshold swaps), and its ECO stage stopped on its own width-and-place check.
-Neither level is signed off from this design. The
-bank fills 65.0% of its locked outline once placed (53% in the plan). At 56 entries a held
-cycle stays possible: the bank cycle model holds in 3 of 100,000 runs, about
-one peak stream in 4,000, and the 12-cycle limit leaves room for one held
-cycle per bank.
+one drain read, a spill captured ahead of the head's decision and the hit row
+read at lookup into a row register, was laid out in run 30: setup +56.3 ps at
+its global route, and routed and after its ECO +2.9 ps at 1219.5 ps and hold
++5.7 ps at FF. Its sign-off run fails on slew at 29 clock-gate ``SE`` pins of
+the scan-enable tree (up to 371 ps at SS against 320 ps; 30 such pins in run
+29). At the speed-bin period it reads -40.1 ps over 66 endpoints, and no
+speed-bin round has run on it. The top was not laid out on this bank, so
+neither level is signed off from this design. The bank fills 64.7% of its
+locked outline once placed (53% in the plan), and it lost 53.4 ps of setup
+from its global route to the routed database. At 56 entries a held cycle
+stays possible: the bank cycle model holds in 3 of 100,000 runs, about one
+peak stream in 4,000, and the 12-cycle limit leaves room for one held cycle
+per bank.
 
 Release 1.0 has no open sign-off item: run 27 gave SIGNOFF PASS for both
 levels in both revisions, and every own check passed. The items that earlier

@@ -1073,6 +1073,11 @@ slot one cycle longer.
      - 30,173
      - 9,715
      - 5,220 (5,928 with scan)
+   * - ``mf_bank``
+     - as above, with the hit row read at lookup into a row register (run 30)
+     - 30,507
+     - 9,842
+     - 5,238 (5,955 with scan)
    * - ``charcoal_mf``
      - own logic, banks as black boxes
      - 33,147

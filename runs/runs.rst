@@ -461,3 +461,14 @@ ps, areas in um² of the core.
      - 0
      - 0 router
      - 65.0% of the core placed (9,135 um²); cells 5,928 um² at synthesis with scan
+   * - 30
+     - ``mf_bank``
+     - d235d00
+     - hit row read at lookup into a row register, write data and drain candidate free of the compares (7e2ac0d); ECO on threshold twins only (5758b26); scan_en given the whole period under the core clock in the flow's constraints and the clock-tree repair held to the worst 10% of the endpoints (d235d00); a first layout at 7e2ac0d stopped in the global route stage on congestion after its repair; routed (31 min 28 s) and finished; bank sign-off below
+     - +56.3 at global route; +2.9 routed and after the ECO
+     - +13.3 at global route; -40.1 routed (66 endpoints)
+     - -690.5 routed
+     - -2.4 at FF at global route; +5.7 after 13 hold swaps
+     - 0
+     - 0 router
+     - 64.7% of the core placed (9,092 um²); cells 5,955 um² at synthesis with scan

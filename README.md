@@ -20,35 +20,38 @@ revisions `mf_bank_eco` and `charcoal_mf_eco` at 0.85 GHz (1176.5 ps).
 **The present main is not signed off.** Its bank's writeback queue has 56
 entries (32 in release 1.0), so that a bank offered one operation per cycle
 keeps the peak rate and the latency on random streams. The bank laid out from
-it misses setup and hold at its global route (run 29, Status below), and
-neither level has been signed off from this RTL. The layout figures below that
-name run 27 are those of release 1.0. Known misses and weaknesses are in the Status section below and
+it in run 30 meets setup (+2.9 ps) and hold (+5.7 ps) at 1219.5 ps routed,
+but its sign-off fails on slew at 29 clock-gate scan-enable pins, and the top
+has not been laid out on it (Status below). Neither level is signed off from
+this RTL. The layout figures below that name run 27 are those of release
+1.0. Known misses and weaknesses are in the Status section below and
 in *Charcoal-MF Integration*, section Known misses.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| peak rate, conflict-free beats | at least 8.0 positions per cycle in every stream | 8.000, the lowest of the peak run's 16 streams; no stream below 8.0 in the 3,200 streams of seeds 1 to 200 | bench `test=peak` and `scripts/peak_sweep.sh 1 200`, run 29 |
+| peak rate, conflict-free beats | at least 8.0 positions per cycle in every stream | 8.000, the lowest of the peak run's 16 streams; no stream below 8.0 in the 3,200 streams of seeds 1 to 200 | bench `test=peak` and `scripts/peak_sweep.sh`, run 30, commit 7e2ac0d |
 | workload rate | at least 4.0 positions per cycle | 4.643 | bench `test=workload`, commit 12637f6 |
-| latency, key to candidates | at most 12 cycles in every stream | 11, the largest of the peak run's 16 streams and of seeds 1 to 200 | bench `test=peak` and `scripts/peak_sweep.sh 1 200`, run 29 |
+| latency, key to candidates | at most 12 cycles in every stream | 11, the largest of the peak run's 16 streams and of seeds 1 to 200 | bench `test=peak` and `scripts/peak_sweep.sh`, run 30, commit 7e2ac0d |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30, 18 of 20 in control logic; bank 30 of 30, 18 of 20 | runs 23 and 27 |
-| bank setup at SS, 1219.5 ps | WNS at least 0 | +17.6 ps at sign-off and on the routed database, +64.1 ps at global route | run 27, commit e053aff |
-| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -25.4 ps, TNS -387.2 ps, 24 endpoints on the frozen database; +6.9 ps after 3 threshold swaps in round 1 (0.01% of 30,038 instances) | run 27, commit e053aff |
-| bank hold | no violation | +6.0 ps at sign-off, after 14 hold swaps | run 27 |
+| bank setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +17.6 ps at sign-off and on the routed database, +64.1 ps at global route (run 27, commit e053aff); present main: +2.9 ps routed, +56.3 ps at global route | run 30, commit d235d00 |
+| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -25.4 ps, TNS -387.2 ps, 24 endpoints on the frozen database; +6.9 ps after 3 threshold swaps in round 1 (0.01% of 30,038 instances) (run 27, commit e053aff); present main: -40.1 ps, TNS -690.5 ps, 66 endpoints routed, no round run | run 30, commit d235d00 |
+| bank hold | no violation | release 1.0: +6.0 ps at sign-off, after 14 hold swaps (run 27); present main: +5.7 ps at FF routed, after 13 hold swaps | run 30 |
 | bank clock slew at TT | at most 60 ps | 43.8 ps (107.0 ps in run 19) | run 27 |
-| bank detailed route | at most 1 h on 14 threads | 18 min 58 s on 14 threads (2 h 4 min in run 19) | run 27 |
+| bank slew at SS | at most 320 ps | missed in the present main: 29 pins over, up to 371.3 ps, all clock-gate `SE` pins on the scan-enable tree (32 pins, 30 of them `SE`, in run 29); none over in release 1.0 | run 30 |
+| bank detailed route | at most 1 h on 14 threads | 31 min 28 s on 14 threads (18 min 58 s in release 1.0, run 27; 2 h 4 min in run 19) | run 30 |
 | top setup at SS, 1219.5 ps | WNS at least 0 | +20.9 ps at sign-off, +19.8 ps on the routed database | run 27, commit e053aff |
 | top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -4.9 ps, TNS -7.7 ps, 2 endpoints on the frozen database; +6.5 ps after 3 threshold swaps in round 1 (0.01% of 58,766 instances) | run 27, commit e053aff |
 | top hold | no violation | +3.0 ps at SS and +8.2 ps at FF at sign-off | run 27, commit e053aff |
 | top slew at SS | at most 320 ps | no pin over (19 pins, 454.5 ps in run 19) | run 27 |
 | flat timing, both levels | no violation | func: setup +19.0 ps and hold +3.4 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS, +9.0 ps at FF; at 1176.5 ps setup +7.5 ps, hold +3.4 ps at SS and +5.9 ps at FF | run 27 |
-| bank partition utilization | 53% | missed: 65.0% placed with scan (9,135 um²), in the locked outline (53.1% with 32 writeback entries, run 10); CI's floorplan check reports it as a listed miss and fails above 66% | run 29 |
+| bank partition utilization | 53% | missed: 64.7% placed with scan (9,092 um²), in the locked outline (65.0% in run 29; 53.1% with 32 writeback entries, run 10); CI's floorplan check reports it as a listed miss and fails above 66% | run 30 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
 | SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels in the base revision; 0.01% at both levels after the ECO | run 27 |
-| bank cells | about 24,000 | 30,173 at synthesis with 56 writeback entries (25,073 with 32, run 10) | run 29 |
+| bank cells | about 24,000 | 30,507 at synthesis with 56 writeback entries and the row register (30,173 without it, run 29; 25,073 with 32 entries, run 10) | run 30 |
 | top cells of its own | about 17,000 (corrected to about 41,000 by unit in the specification) | 40,870 at synthesis | runs 16 and 17 |
 | static IR drop in a bank | at most 1.0% | 0.30% | run 27 |
 | bank power, workload at TT | | 15.9 mW (16.3 mW in the speed-bin revision) | run 27 |
@@ -62,11 +65,11 @@ in *Charcoal-MF Integration*, section Known misses.
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed and routed
-pictures of both levels are in `doc/images`. The routed pictures are those
-of run 27, written by `flow/mf_bank/routed_image.py` (`make final-bank` and
-`make final-top`); the bank's placed picture is written by
-`flow/mf_bank/layout_image.py` (`make place-bank`), and the top's placed
-picture is an earlier run's.
+pictures of both levels are in `doc/images`. The bank's pictures are those
+of run 30 and the top's routed picture that of run 27, written by
+`flow/mf_bank/routed_image.py` (`make final-bank` and `make final-top`); the
+bank's placed picture is written by `flow/mf_bank/layout_image.py`
+(`make place-bank`), and the top's placed picture is an earlier run's.
 
 ## RTL freeze
 
@@ -82,7 +85,8 @@ revisions; its speed-bin rounds on that run's routed databases are recorded in
 `runs/speed-bin-rounds.rst`. The netlist frozen there changed once, for the
 bank's writeback queue (56 entries), with the outlines, partition pins and
 macro placement kept. Both levels are laid out again from that change, and
-the speed-bin rounds run again on the new routed databases (run 29). The ECO
+the speed-bin rounds run again on the new routed databases (runs 29 and 30;
+the bank is routed in run 30, the top and the rounds are still to come). The ECO
 scripts in `eco/` and the flow's ECO stages find their changes on whatever
 routed database they are given, so none is tied to release 1.0's databases;
 each round is recorded with the run that made it.
@@ -165,33 +169,41 @@ both levels in both revisions (run 27, 5 h 0 min 21 s on 14 threads from a
 clean checkout; record in `runs/`).
 
 Since then the bank's writeback queue has 56 entries, one drain read, and a
-spill captured ahead of the head's decision (run 29). The bench passes every
-run, and its peak run passes on all 16 streams and on every stream of seeds 1
-to 200 (`scripts/peak_sweep.sh`); the bank's RTL held in none of 150,000
-random runs (`model/bank_hold_rate.sh`).
+spill captured ahead of the head's decision (run 29), and the row of a cache
+or writeback hit is read at lookup into a row register, with the macros'
+write data and the drain candidate free of the compares (run 30). The bench
+passes every run, and its peak run passes on all 16 streams and on every
+stream of seeds 1 to 200 (`scripts/peak_sweep.sh`, run 30); the bank's RTL
+held in none of 60,000 random runs (`model/bank_hold_rate.sh`, run 30; none
+of 150,000 before the row register, run 29).
 
 Open:
 
-- **The present main is not signed off.** The bank laid out from the 56-entry
-  queue (run 29, commit defcb67) misses timing at its global route: setup
-  -56.5 ps at SS (445 endpoints) on the update's row write into the queue
-  entries, and hold -19.0 ps at FF on the victim's row into the low macro's
-  write data. Routed anyway to measure the loss, the bank read -82.4 ps
-  (-16.5 ps after threshold swaps, 34 pins over the slew limit), and its ECO
-  stage stopped on its own width-and-place check. Neither level has been
-  signed off from this RTL, and the top was not laid out on this bank; the
-  layout figures in the table that name run 27 are release 1.0's, with 32
-  queue entries.
+- **The present main is not signed off.** The bank laid out in run 30
+  (commit d235d00) reads setup +56.3 ps at its global route and, routed and
+  after its ECO, +2.9 ps at 1219.5 ps and hold +5.7 ps at FF. Its sign-off
+  run (`signoff run signoff/mf_bank.toml`, not recorded) fails one item:
+  electrical, slew at 29 clock-gate `SE` pins on the scan-enable tree (up to
+  371 ps at SS and 392 ps at FF against 320 ps). Run 29's bank had the same
+  miss on 30 such pins; the ECO's threshold swaps cannot mend it, since the
+  nets need another buffer. The top was not laid out on this bank, so
+  `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` have no sign-off from
+  this RTL, and the layout figures in the table that name run 27 are release
+  1.0's, with 32 queue entries.
+- At the speed-bin period of 1176.5 ps the routed bank reads -40.1 ps over 66
+  endpoints (run 30; -25.4 ps over 24 in release 1.0), worst on the lookup's
+  select into the row register. The speed-bin rounds have not been run on it.
 - A held cycle stays possible at 56 entries: the bank cycle model holds in 3
   of 100,000 runs, about one stream of eight banks in 4,000, and the latency
   limit leaves room for one held cycle per bank.
-- The bank's utilization is 65.0% of its locked outline once placed with
-  scan (run 29), against the requirements' 53%. The die area is the
+- The bank's utilization is 64.7% of its locked outline once placed with
+  scan (run 30; 65.0% in run 29), against the requirements' 53%. The die area is the
   specification's limit, so the outline cannot grow; the floorplan check in CI
   reports the figure as a listed miss and fails when it rises above 66% or
   meets the target again.
-- The bank loses 46.5 ps of setup from global route to the routed database
-  (target about 20 ps; release 1.0, run 27). Run 28 traced it to the
+- The bank loses 53.4 ps of setup from global route to the routed database
+  in run 30 (46.5 ps in release 1.0, run 27; target about 20 ps). Run 28
+  traced release 1.0's loss to the
   estimate's layer capacitance over the whole bank (extraction 10.7% above it
   on nets of 10 um or more, M2 read at 0.111 fF/um against 0.211 fitted), not
   to vias; timed with the fitted values, release 1.0's global routes read
