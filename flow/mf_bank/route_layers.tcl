@@ -24,3 +24,13 @@ if { $::env(MAX_ROUTING_LAYER) eq "M7" } {
 if { $::env(DESIGN_NAME) eq "mf_bank" } {
   set ::env(TNS_END_PERCENT) 10
 }
+
+# slew repair after global routing, in the bank only
+# The scan-enable tree's nets to the clock-gate copies read 253 ps at their
+# SE pins on global routes, inside the repair's 20% margin below the 320 ps
+# limit, and 371 ps once routed and extracted (run 30, 29 pins over; 30 in
+# run 29), since their wires run long on the lower layers. The bank's repair
+# after global routing keeps 40% below the limit instead.
+if { $::env(DESIGN_NAME) eq "mf_bank" } {
+  set ::env(SLEW_MARGIN) 40
+}
