@@ -193,3 +193,42 @@ through the writeback hit correction and the 56-entry select into the row
 register (``update_row[105]``), where the select had been moved. At the
 speed-bin period the bank reads -40.1 ps over 66 endpoints, against -25.4 ps
 over 24 in release 1.0; the speed-bin rounds were not run on it.
+
+The bank's sign-off run on this database (``signoff run
+signoff/mf_bank.toml -j 10``, without ``--record``) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 124 s
+           fail slew/func/SS: 29 pins over; worst u_cache.g_entry[6].u_gate.u_icg_part1/SE 0.3713 ns (at most 0.32), u_cache.g_entry[5].u_gate.u_icg_part1/SE 0.3711 ns (at most 0.32)
+           fail slew/func/FF: 36 pins over; worst u_cache.g_entry[6].u_gate.u_icg_part1/SE 0.392 ns (at most 0.32), u_cache.g_entry[5].u_gate.u_icg_part1/SE 0.3918 ns (at most 0.32)
+   FAIL  record       12 of 17 items passed, 0 s
+   SIGNOFF FAIL mf_bank (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other item passed, among them slack (36 of 36), equiv, lvs, routing,
+drc, power (18.2 mW) and the bench. The record item compares the run's
+figures with ``runs/signoff.csv``, which still holds release 1.0's bank
+(25,073 cells, 15.9 mW): a run without ``--record`` fails it whenever the
+design has changed, and only a release run writes the file.
+
+All 29 pins over the slew limit are ``SE`` pins of clock-gate copies, on two
+nets of the scan-enable tree driven by repair buffers (``wire12285``, 58
+loads, and ``wire12332``, 29 loads). On the global routes the same pins read
+253 ps and 244 ps at SS, inside the repair's 20% margin below 320 ps; routed
+and extracted they read 371 ps. Run 29's bank had 30 such pins among its 32
+over the limit, so the miss is not new with this run. The ECO's threshold
+swaps cannot mend it: one swap of ``wire12332`` to its LVT twin was kept, and
+the nets need another buffer.
+
+What follows
+------------
+
+The bank's repair after global routing now keeps 40% below the slew limit
+instead of 20% (``flow/mf_bank/route_layers.tcl``), so that nets like these
+get their buffer before the route. That change was run from the clock-tree
+database as run 31: the global route stage (14 min 53 s) found 107 slew
+violations against the tighter limit and inserted 181 buffers in 95 nets,
+kept no overflow, and its setup repair reached the 63 ps margin, with hold
+-4.6 ps left at FF before the route. Its detailed route was still running
+when this record was written; its result, the ECO, the speed-bin rounds and
+the sign-off of both levels are still to come.

@@ -472,3 +472,14 @@ ps, areas in um² of the core.
      - 0
      - 0 router
      - 64.7% of the core placed (9,092 um²); cells 5,955 um² at synthesis with scan
+   * - 31
+     - ``mf_bank``
+     - c3c56fb
+     - run 30 again from its clock-tree database, with the repair after global routing 40% below the slew limit: global route without overflow, 181 buffers in 95 nets for slew, setup repair to the 63 ps margin; detailed route not finished when recorded
+     - at the 63 ps margin at global route (flow constraints)
+     -
+     -
+     - -4.6 at FF at global route
+     - 0
+     -
+     -

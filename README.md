@@ -186,7 +186,10 @@ Open:
   electrical, slew at 29 clock-gate `SE` pins on the scan-enable tree (up to
   371 ps at SS and 392 ps at FF against 320 ps). Run 29's bank had the same
   miss on 30 such pins; the ECO's threshold swaps cannot mend it, since the
-  nets need another buffer. The top was not laid out on this bank, so
+  nets need another buffer. The bank's repair after global routing now keeps
+  40% below the slew limit instead of 20% (run 31, from the clock-tree
+  database; its route had not finished when this was written, so its effect
+  on these pins is not measured). The top was not laid out on this bank, so
   `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` have no sign-off from
   this RTL, and the layout figures in the table that name run 27 are release
   1.0's, with 32 queue entries.
