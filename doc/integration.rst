@@ -17,9 +17,9 @@ Release 1.0 is signed off. In run 27, one ``make signoff`` from a clean
 checkout at commit e053aff, the bank and the top gave SIGNOFF PASS in the base
 revision at 1219.5 ps and in the speed-bin revision at 1176.5 ps, and every
 own check passed. The present design, whose bank has 56 writeback entries
-instead of 32, is not signed off: its bank, routed in run 30, meets timing at
-1219.5 ps but fails sign-off on slew at 29 scan-enable pins, and the top has
-not been laid out on it. Section Known misses lists that miss, the thin margins of release 1.0 and
+instead of 32, is not signed off: its bank, routed in runs 30 and 31, meets
+timing at 1219.5 ps but fails sign-off on slew (9 pins in run 31), and the top
+has not been laid out on it. Section Known misses lists that miss, the thin margins of release 1.0 and
 the weaknesses that stand.
 
 .. table:: Outline and measured behaviour
@@ -370,8 +370,11 @@ read at lookup into a row register, was laid out in run 30: setup +56.3 ps at
 its global route, and routed and after its ECO +2.9 ps at 1219.5 ps and hold
 +5.7 ps at FF. Its sign-off run fails on slew at 29 clock-gate ``SE`` pins of
 the scan-enable tree (up to 371 ps at SS against 320 ps; 30 such pins in run
-29). At the speed-bin period it reads -40.1 ps over 66 endpoints, and no
-speed-bin round has run on it. The top was not laid out on this bank, so
+29). Run 31, with the repair after global routing 40% below the slew limit,
+reads +12.7 ps and hold +4.0 ps routed, and 9 pins over the limit at SS
+(worst 329.8 ps), so the bank's sign-off still fails on electrical. At the
+speed-bin period run 31 reads -30.3 ps over 112 endpoints, and no speed-bin
+round has run on it. The top was not laid out on this bank, so
 neither level is signed off from this design. The bank fills 64.7% of its
 locked outline once placed (53% in the plan), and it lost 53.4 ps of setup
 from its global route to the routed database. At 56 entries a held cycle

@@ -220,15 +220,60 @@ over the limit, so the miss is not new with this run. The ECO's threshold
 swaps cannot mend it: one swap of ``wire12332`` to its LVT twin was kept, and
 the nets need another buffer.
 
-What follows
-------------
+Run 31: slew repair 40% below the limit
+---------------------------------------
 
 The bank's repair after global routing now keeps 40% below the slew limit
-instead of 20% (``flow/mf_bank/route_layers.tcl``), so that nets like these
-get their buffer before the route. That change was run from the clock-tree
-database as run 31: the global route stage (14 min 53 s) found 107 slew
+instead of 20% (commit c3c56fb, ``flow/mf_bank/route_layers.tcl``), so that
+nets like these get their buffer before the route. Run 31 repeats run 30
+from its clock-tree database with that change (``make final-bank
+NUM_CORES=14``). The global route stage (14 min 53 s) found 107 slew
 violations against the tighter limit and inserted 181 buffers in 95 nets,
-kept no overflow, and its setup repair reached the 63 ps margin, with hold
--4.6 ps left at FF before the route. Its detailed route was still running
-when this record was written; its result, the ECO, the speed-bin rounds and
-the sign-off of both levels are still to come.
+kept no overflow after 4 extra iterations, and its setup repair reached the
+63 ps margin, with hold -4.6 ps left at FF. The detailed route converged to
+0 violations in 31 min 33 s. The ECO stage:
+
+.. code-block:: text
+
+   [INFO FLW-0920] ECO before: setup WNS -9.2 ps, TNS -12.8 ps at slow, hold WNS -4.9 ps, TNS -6.5 ps at fast
+   [INFO FLW-0920] ECO swapped, twins only: setup WNS 13.4 ps, TNS 0.0 ps at slow, hold WNS -4.9 ps, TNS -6.5 ps at fast
+   [INFO FLW-0929] ECO hold: 15 swaps kept.
+   [INFO FLW-0920] ECO hold swapped: setup WNS 13.4 ps, TNS 0.0 ps at slow, hold WNS 4.0 ps, TNS 0.0 ps at fast
+   [INFO FLW-0932] ECO slew: 1 swaps kept, 10 pins over the slew limit at slow before, 9 after.
+   [INFO FLW-0921] ECO: 18 swaps made, no cell moved, 37028 nets keep their wires.
+
+The finished database, timed as ``make timing-final-bank`` does (the two
+periods run by hand with the same script, after a second make had deleted
+the global route's stamp when it was stopped):
+
+.. code-block:: text
+
+   TIMING period 1219.5 ps: setup WNS 12.7 ps, TNS 0.0 ps at slow, hold WNS 4.0 ps, TNS 0.0 ps at fast, 0 setup endpoints failing
+   TIMING period 1176.5 ps: setup WNS -30.3 ps, TNS -1124.4 ps at slow, hold WNS 4.0 ps, TNS 0.0 ps at fast, 112 setup endpoints failing
+
+The slew misses fell from 29 pins to 9 at SS (worst 329.8 ps against 320
+ps): six clock-gate ``SE`` pins of writeback entries and three data pins,
+``_39031_/A2`` the worst. The bank's sign-off run on it:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 172 s
+           fail slew/func/SS: 9 pins over; worst _39031_/A2 0.3298 ns (at most 0.32), u_writeback.g_entry[34].u_gate.u_icg_part24/SE 0.3271 ns (at most 0.32)
+           fail slew/func/FF: 7 pins over; worst u_writeback.g_entry[34].u_gate.u_icg_part24/SE 0.3305 ns (at most 0.32), u_writeback.g_entry[37].u_gate.u_icg_part21/SE 0.3299 ns (at most 0.32)
+   FAIL  record       12 of 17 items passed, 0 s
+   SIGNOFF FAIL mf_bank (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other item passed again; the record item fails for the reason given
+for run 30.
+
+What is open
+------------
+
+* The bank's last slew misses. On the global routes the ``SE`` pins of run
+  30 read about two thirds of their extracted slew (253 ps against 371 ps);
+  the repair's margin is not the only lever, and the nets that still miss
+  are to be read one by one.
+* The speed-bin period: -30.3 ps over 112 endpoints in run 31 (-40.1 ps over
+  66 in run 30, -25.4 ps over 24 in release 1.0), before any round.
+* The top, not laid out on this bank; the speed-bin rounds; the sign-off of
+  all four revisions, with ``--record`` for the release run.

@@ -475,11 +475,11 @@ ps, areas in um² of the core.
    * - 31
      - ``mf_bank``
      - c3c56fb
-     - run 30 again from its clock-tree database, with the repair after global routing 40% below the slew limit: global route without overflow, 181 buffers in 95 nets for slew, setup repair to the 63 ps margin; detailed route not finished when recorded
-     - at the 63 ps margin at global route (flow constraints)
-     -
-     -
-     - -4.6 at FF at global route
+     - run 30 again from its clock-tree database, with the repair after global routing 40% below the slew limit: global route without overflow (181 buffers in 95 nets for slew), routed (31 min 33 s), 18 ECO swaps, finished; 9 pins over the slew limit at SS (29 in run 30); bank sign-off fails on electrical
+     - +12.7 routed and after the ECO
+     - -30.3 routed (112 endpoints)
+     - -1,124.4 routed
+     - -4.6 at FF at global route; +4.0 after 15 hold swaps
      - 0
-     -
-     -
+     - 0 router
+     - as run 30

@@ -20,9 +20,9 @@ revisions `mf_bank_eco` and `charcoal_mf_eco` at 0.85 GHz (1176.5 ps).
 **The present main is not signed off.** Its bank's writeback queue has 56
 entries (32 in release 1.0), so that a bank offered one operation per cycle
 keeps the peak rate and the latency on random streams. The bank laid out from
-it in run 30 meets setup (+2.9 ps) and hold (+5.7 ps) at 1219.5 ps routed,
-but its sign-off fails on slew at 29 clock-gate scan-enable pins, and the top
-has not been laid out on it (Status below). Neither level is signed off from
+it in run 31 meets setup (+12.7 ps) and hold (+4.0 ps) at 1219.5 ps routed,
+but its sign-off fails on slew at 9 pins (29 in run 30), and the top has not
+been laid out on it (Status below). Neither level is signed off from
 this RTL. The layout figures below that name run 27 are those of release
 1.0. Known misses and weaknesses are in the Status section below and
 in *Charcoal-MF Integration*, section Known misses.
@@ -36,12 +36,12 @@ in *Charcoal-MF Integration*, section Known misses.
 | latency, key to candidates | at most 12 cycles in every stream | 11, the largest of the peak run's 16 streams and of seeds 1 to 200 | bench `test=peak` and `scripts/peak_sweep.sh`, run 30, commit 7e2ac0d |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30, 18 of 20 in control logic; bank 30 of 30, 18 of 20 | runs 23 and 27 |
-| bank setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +17.6 ps at sign-off and on the routed database, +64.1 ps at global route (run 27, commit e053aff); present main: +2.9 ps routed, +56.3 ps at global route | run 30, commit d235d00 |
-| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -25.4 ps, TNS -387.2 ps, 24 endpoints on the frozen database; +6.9 ps after 3 threshold swaps in round 1 (0.01% of 30,038 instances) (run 27, commit e053aff); present main: -40.1 ps, TNS -690.5 ps, 66 endpoints routed, no round run | run 30, commit d235d00 |
-| bank hold | no violation | release 1.0: +6.0 ps at sign-off, after 14 hold swaps (run 27); present main: +5.7 ps at FF routed, after 13 hold swaps | run 30 |
+| bank setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +17.6 ps at sign-off and on the routed database, +64.1 ps at global route (run 27, commit e053aff); present main: +12.7 ps routed (run 31, commit c3c56fb), +56.3 ps at global route (run 30) | runs 30 and 31 |
+| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -25.4 ps, TNS -387.2 ps, 24 endpoints on the frozen database; +6.9 ps after 3 threshold swaps in round 1 (0.01% of 30,038 instances) (run 27, commit e053aff); present main: -30.3 ps, TNS -1,124.4 ps, 112 endpoints routed, no round run | run 31, commit c3c56fb |
+| bank hold | no violation | release 1.0: +6.0 ps at sign-off, after 14 hold swaps (run 27); present main: +4.0 ps at FF routed, after 15 hold swaps | run 31 |
 | bank clock slew at TT | at most 60 ps | 43.8 ps (107.0 ps in run 19) | run 27 |
-| bank slew at SS | at most 320 ps | missed in the present main: 29 pins over, up to 371.3 ps, all clock-gate `SE` pins on the scan-enable tree (32 pins, 30 of them `SE`, in run 29); none over in release 1.0 | run 30 |
-| bank detailed route | at most 1 h on 14 threads | 31 min 28 s on 14 threads (18 min 58 s in release 1.0, run 27; 2 h 4 min in run 19) | run 30 |
+| bank slew at SS | at most 320 ps | missed in the present main: 9 pins over, up to 329.8 ps, six of them clock-gate `SE` pins (run 31); 29 pins, all `SE`, up to 371.3 ps in run 30; none over in release 1.0 | run 31 |
+| bank detailed route | at most 1 h on 14 threads | 31 min 33 s on 14 threads (31 min 28 s in run 30; 18 min 58 s in release 1.0, run 27; 2 h 4 min in run 19) | run 31 |
 | top setup at SS, 1219.5 ps | WNS at least 0 | +20.9 ps at sign-off, +19.8 ps on the routed database | run 27, commit e053aff |
 | top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -4.9 ps, TNS -7.7 ps, 2 endpoints on the frozen database; +6.5 ps after 3 threshold swaps in round 1 (0.01% of 58,766 instances) | run 27, commit e053aff |
 | top hold | no violation | +3.0 ps at SS and +8.2 ps at FF at sign-off | run 27, commit e053aff |
@@ -66,7 +66,7 @@ in *Charcoal-MF Integration*, section Known misses.
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed and routed
 pictures of both levels are in `doc/images`. The bank's pictures are those
-of run 30 and the top's routed picture that of run 27, written by
+of runs 30 (placed) and 31 (routed), and the top's routed picture that of run 27, written by
 `flow/mf_bank/routed_image.py` (`make final-bank` and `make final-top`); the
 bank's placed picture is written by `flow/mf_bank/layout_image.py`
 (`make place-bank`), and the top's placed picture is an earlier run's.
@@ -86,7 +86,8 @@ revisions; its speed-bin rounds on that run's routed databases are recorded in
 bank's writeback queue (56 entries), with the outlines, partition pins and
 macro placement kept. Both levels are laid out again from that change, and
 the speed-bin rounds run again on the new routed databases (runs 29 and 30;
-the bank is routed in run 30, the top and the rounds are still to come). The ECO
+the bank is routed in runs 30 and 31, the top and the rounds are still to
+come). The ECO
 scripts in `eco/` and the flow's ECO stages find their changes on whatever
 routed database they are given, so none is tied to release 1.0's databases;
 each round is recorded with the run that made it.
@@ -182,20 +183,22 @@ Open:
 - **The present main is not signed off.** The bank laid out in run 30
   (commit d235d00) reads setup +56.3 ps at its global route and, routed and
   after its ECO, +2.9 ps at 1219.5 ps and hold +5.7 ps at FF. Its sign-off
-  run (`signoff run signoff/mf_bank.toml`, not recorded) fails one item:
+  run (`signoff run signoff/mf_bank.toml`, not recorded) failed on
   electrical, slew at 29 clock-gate `SE` pins on the scan-enable tree (up to
-  371 ps at SS and 392 ps at FF against 320 ps). Run 29's bank had the same
-  miss on 30 such pins; the ECO's threshold swaps cannot mend it, since the
-  nets need another buffer. The bank's repair after global routing now keeps
-  40% below the slew limit instead of 20% (run 31, from the clock-tree
-  database; its route had not finished when this was written, so its effect
-  on these pins is not measured). The top was not laid out on this bank, so
+  371 ps at SS and 392 ps at FF against 320 ps; 30 such pins in run 29), and
+  on the record item, which only a recorded release run passes. The bank's
+  repair after global routing now keeps 40% below the slew limit instead of
+  20% (commit c3c56fb). Run 31, from run 30's clock-tree database with that
+  change, reads +12.7 ps at 1219.5 ps and hold +4.0 ps at FF routed, and 9
+  pins over the slew limit at SS (worst 329.8 ps), so its sign-off still
+  fails on electrical. The top was not laid out on this bank, so
   `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` have no sign-off from
   this RTL, and the layout figures in the table that name run 27 are release
   1.0's, with 32 queue entries.
-- At the speed-bin period of 1176.5 ps the routed bank reads -40.1 ps over 66
-  endpoints (run 30; -25.4 ps over 24 in release 1.0), worst on the lookup's
-  select into the row register. The speed-bin rounds have not been run on it.
+- At the speed-bin period of 1176.5 ps the routed bank reads -30.3 ps over
+  112 endpoints (run 31; -40.1 ps over 66 in run 30, -25.4 ps over 24 in
+  release 1.0), worst on the lookup's select into the row register. The
+  speed-bin rounds have not been run on it.
 - A held cycle stays possible at 56 entries: the bank cycle model holds in 3
   of 100,000 runs, about one stream of eight banks in 4,000, and the latency
   limit leaves room for one held cycle per bank.
