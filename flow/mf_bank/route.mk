@@ -17,7 +17,8 @@ $(BANK_STAMPS)/cts.done: $(BANK_STAMPS)/cts.hash $(BANK_STAMPS)/place.done
 	$(call run_stage,$(BANK_ROUTE_ORFS) do-4_1_cts do-4_cts)
 
 $(BANK_STAMPS)/grt.hash: $(BANK_STAMPS)/cts.hash FORCE
-	$(call write_hash,cat $<; sha256sum $(BANK_FLOW)/routing.mk $(BANK_FLOW)/supplies.tcl $(BANK_FLOW)/route_layers.tcl)
+	$(call write_hash,cat $<; sha256sum $(BANK_FLOW)/routing.mk $(BANK_FLOW)/supplies.tcl $(BANK_FLOW)/route_layers.tcl \
+	  $(BANK_FLOW)/load_slews.tcl)
 
 $(BANK_STAMPS)/grt.done: $(BANK_STAMPS)/grt.hash $(BANK_STAMPS)/cts.done
 	$(call run_stage,$(BANK_ROUTE_ORFS) do-5_1_grt)

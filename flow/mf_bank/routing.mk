@@ -5,5 +5,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # keeps the platform's figure
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/route_layers.tcl
 
-# supply pins of the buffers that global route repair adds
-export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/supplies.tcl
+# a second slew repair after the setup repair, and the supply pins of the
+# buffers that global route repair adds
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/load_slews.tcl
