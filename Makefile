@@ -140,11 +140,12 @@ floorplan-check: $(BANK_STAMPS)/place.done
 # top level, whose configuration lives in flow/charcoal_mf
 include flow/charcoal_mf/top.mk
 
-# bank views for the top, one corner a session
+# bank views for the top, one corner a session, with the SLVT library that
+# the bank's ECO may use (BANK_SLVT in flow/mf_bank/route.mk)
 BANK_VIEW_STAGE ?= 3_place
 bank-views: $(BANK_STAMPS)/place.done
 	for corner in slow typical fast; do \
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/abstract_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(BANK_ORFS) $(BANK_SLVT) run RUN_SCRIPT=$(CURDIR)/scripts/abstract_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner ABSTRACT_SOURCE=$(BANK_VIEW_STAGE) VIEW_SDC=$(CURDIR)/constraints/mf_bank_func.sdc VIEW_LEF_OUTLINE=1 \
 	    VIEW_DIR=$(abspath $(TOP_DIR))/bank_views || exit 1; \
 	done

@@ -49,12 +49,30 @@ ECO_SESSIONS = $(1) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco_parasitics.tcl \
     && $(1) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply \
     ECO_SOURCE=5_3_fillcell \
     && cp $(2)/5_4_eco.odb $(2)/5_route.odb
-BANK_ECO = $(call ECO_SESSIONS,$(BANK_ROUTE_ORFS),$(BANK_RESULTS),constraints/mf_bank_flow.sdc)
+# The bank's ECO ends with two sessions for clock slew, which sign-off judges
+# at the typical corner: swaps of clock drivers to their faster twins, SLVT
+# among them, where a register clock pin reads above CLOCK_SLEW_TARGET (95%
+# of the 60 ps limit), then setup and hold timed again. From there on the
+# bank's sessions load the SLVT library too (BANK_SLVT).
+CLOCK_SLEW_TARGET = 57
+BANK_SLVT = ASAP7_USE_VT='LVT RVT SLVT'
+BANK_CLOCK_SESSIONS = $(BANK_ROUTE_ORFS) $(BANK_SLVT) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco_clock_slew.tcl \
+    RUN_LOG_NAME_STEM=5_4_eco_clock_slew CORNERS=typical ECO_SOURCE=5_3_fillcell \
+    ECO_SDC=$(CURDIR)/constraints/mf_bank_flow.sdc CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
+    && $(BANK_ROUTE_ORFS) $(BANK_SLVT) run RUN_SCRIPT=$(CURDIR)/eco/apply_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_apply \
+    ECO_INPUT=$(abspath $(BANK_RESULTS))/5_4_eco.odb ECO_SWAPS=$(abspath $(BANK_RESULTS))/5_4_eco_clock_swaps.txt \
+    ECO_OUTPUT=$(abspath $(BANK_RESULTS))/5_4_eco.odb \
+    && $(BANK_ROUTE_ORFS) $(BANK_SLVT) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/eco_clock_check.tcl \
+    RUN_LOG_NAME_STEM=5_4_eco_clock_check ECO_SOURCE=5_3_fillcell ECO_SDC=$(CURDIR)/constraints/mf_bank_flow.sdc \
+    && cp $(BANK_RESULTS)/5_4_eco.odb $(BANK_RESULTS)/5_route.odb
+BANK_ECO = $(call ECO_SESSIONS,$(BANK_ROUTE_ORFS),$(BANK_RESULTS),constraints/mf_bank_flow.sdc) \
+    && $(BANK_CLOCK_SESSIONS)
 BANK_ECO_SKIP = echo "ECO left out: the route is held to pass $(DETAILED_ROUTE_END_ITERATION)"
 
 $(BANK_STAMPS)/eco.hash: $(BANK_STAMPS)/route.hash FORCE
-	$(call write_hash,cat $<; echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)"; \
-	  sha256sum $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/eco_parasitics.tcl $(BANK_FLOW)/eco_apply.tcl)
+	$(call write_hash,cat $<; echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) $(BANK_SLVT)"; \
+	  sha256sum $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/eco_parasitics.tcl $(BANK_FLOW)/eco_apply.tcl \
+	    $(BANK_FLOW)/eco_clock_slew.tcl $(BANK_FLOW)/eco_clock_check.tcl $(BANK_FLOW)/eco_load.tcl eco/apply_swaps.tcl eco/common.tcl)
 
 $(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/eco.hash $(BANK_STAMPS)/route.done
 	$(call run_stage,$(if $(DETAILED_ROUTE_END_ITERATION),$(BANK_ECO_SKIP),$(BANK_ECO)))
@@ -62,7 +80,7 @@ $(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/eco.hash $(BANK_STAMPS)/route.done
 # finishing
 # The kit's fakeram_256x128 has no layout, so the GDS holds it as an empty
 # cell and sign-off treats it as a black box.
-BANK_FINISH = GDS_ALLOW_EMPTY=fakeram_256x128
+BANK_FINISH = GDS_ALLOW_EMPTY=fakeram_256x128 $(BANK_SLVT)
 
 $(BANK_STAMPS)/final.hash: $(BANK_STAMPS)/eco.hash FORCE
 	$(call write_hash,cat $<; echo "$(BANK_FINISH)")
@@ -82,7 +100,7 @@ final-bank: $(BANK_STAMPS)/final.done $(BANK_DIR)/routed.png
 
 # slow-corner setup at both periods and fast-corner hold, propagated clock
 ROUTE_TIMING = for period in 1219.5 1176.5; do \
-    $(BANK_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/route_timing.tcl \
+    $(BANK_ROUTE_ORFS) $(BANK_SLVT) run RUN_SCRIPT=$(CURDIR)/$(BANK_FLOW)/route_timing.tcl \
       RUN_LOG_NAME_STEM=timing_$(1)_$$period CLK_PERIOD_PS=$$period \
       TIMING_ODB=$(abspath $(BANK_RESULTS))/$(1).odb || exit 1; \
   done
