@@ -527,8 +527,12 @@ if { $moved } {
 }
 
 # repair
+# Hold repair at the 20 ps margin (clock_tree.mk) takes about 9,700 buffers
+# (9,649 in run 27), at the resizer's default cap of 20% of the instances.
+# On the views of run 32's bank it stopped on that cap (RSZ-0060) after 9,803
+# buffers, so the cap is 25%.
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 25
 detailed_placement
 check_placement -verbose
 global_connect
