@@ -17,9 +17,9 @@ Release 1.0 is signed off. In run 27, one ``make signoff`` from a clean
 checkout at commit e053aff, the bank and the top gave SIGNOFF PASS in the base
 revision at 1219.5 ps and in the speed-bin revision at 1176.5 ps, and every
 own check passed. The present design, whose bank has 56 writeback entries
-instead of 32, is not signed off: its bank, routed in runs 30 and 31, meets
-timing at 1219.5 ps but fails sign-off on slew (9 pins in run 31), and the top
-has not been laid out on it. Section Known misses lists that miss, the thin margins of release 1.0 and
+instead of 32, is signed off at the bank only: its bank, routed in run 32,
+gave SIGNOFF PASS at 1219.5 ps and met 1176.5 ps after one speed-bin round,
+and the top is laid out on it in run 33 (its detailed route had not ended when this was written). Section Known misses lists that miss, the thin margins of release 1.0 and
 the weaknesses that stand.
 
 .. table:: Outline and measured behaviour
@@ -364,23 +364,24 @@ both levels and both revisions in 9 min 54 s.
 Known misses
 ============
 
-The present design is not signed off. Its bank, with 56 writeback entries,
-one drain read, a spill captured ahead of the head's decision and the hit row
-read at lookup into a row register, was laid out in run 30: setup +56.3 ps at
-its global route, and routed and after its ECO +2.9 ps at 1219.5 ps and hold
-+5.7 ps at FF. Its sign-off run fails on slew at 29 clock-gate ``SE`` pins of
-the scan-enable tree (up to 371 ps at SS against 320 ps; 30 such pins in run
-29). Run 31, with the repair after global routing 40% below the slew limit,
-reads +12.7 ps and hold +4.0 ps routed, and 9 pins over the limit at SS
-(worst 329.8 ps), so the bank's sign-off still fails on electrical. At the
-speed-bin period run 31 reads -30.3 ps over 112 endpoints, and no speed-bin
-round has run on it. The top was not laid out on this bank, so
-neither level is signed off from this design. The bank fills 64.7% of its
-locked outline once placed (53% in the plan), and it lost 53.4 ps of setup
-from its global route to the routed database. At 56 entries a held cycle
-stays possible: the bank cycle model holds in 3 of 100,000 runs, about one
-peak stream in 4,000, and the 12-cycle limit leaves room for one held cycle
-per bank.
+The present design is signed off at the bank only. Its bank, with 56
+writeback entries, one drain read, a spill captured ahead of the head's
+decision and the hit row read at lookup into a row register, was laid out
+in run 32 from run 30's clock tree, with a second slew repair at the end of
+the global route stage: after its ECO, setup +6.8 ps at 1219.5 ps, hold
++4.2 ps at FF, no pin over the slew limit, and clock slew 55.9 ps at TT once
+the ECO had swapped one writeback clock-gate copy to SLVT (60.3 ps before;
+57.7 ps in run 31 from the same tree, so the margin is thin). Its sign-off
+gave SIGNOFF PASS. At the speed-bin period it read -36.2 ps over 127
+endpoints, and round 1 met it with 152 threshold swaps (0.41% of the
+instances); ``mf_bank_eco`` gave SIGNOFF PASS. The top laid out on this bank, run 33, had not finished its detailed route when this was written, so neither ``charcoal_mf`` nor ``charcoal_mf_eco`` is signed off from this design. The bank fills 64.7% of its locked
+outline once placed (53% in the plan), and it lost 54.9 ps of setup from its
+global route to the routed database before its ECO. The top's hold repair
+after the tree needed 9,940 buffers on run 32's bank views, beyond the
+resizer's default cap of 20% of the instances, which now stands at 25%. At
+56 entries a held cycle stays possible: the bank cycle model holds in 3 of
+100,000 runs, about one peak stream in 4,000, and the 12-cycle limit leaves
+room for one held cycle per bank.
 
 Release 1.0 has no open sign-off item: run 27 gave SIGNOFF PASS for both
 levels in both revisions, and every own check passed. The items that earlier

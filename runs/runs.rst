@@ -483,3 +483,14 @@ ps, areas in um² of the core.
      - 0
      - 0 router
      - as run 30
+   * - 32
+     - ``mf_bank``
+     - 778d184, 4a83e68
+     - run 30 again from its clock-tree database, with a second slew repair at the end of the global route stage (778d184): global route without overflow, 57 load pins above 240 ps taken to none; routed (49 min 55 s on 8 threads), 21 ECO swaps; sign-off in ``make signoff`` failed on clock slew at one register (60.3 ps at TT); the ECO's clock-slew sessions (4a83e68) swapped its clock gate to SLVT; whole sign-off: SIGNOFF PASS, recorded; speed-bin rounds: round 1, 152 swaps (0.41%)
+     - +18.4 at global route; +6.8 routed after the ECO and at sign-off
+     - -24.6 at global route; -36.2 routed (127 endpoints); +5.4 after round 1
+     - -1,460.9 routed; 0 after round 1
+     - -4.1 at FF at global route; +4.2 at FF at sign-off
+     - 0
+     - 0 router
+     - cells 7,101 um² at sign-off

@@ -35,31 +35,31 @@ charcoal_mf_eco,wire_length_um,619677
 mf_bank,bench_latency_cycles,11
 mf_bank,bench_peak_positions_per_cycle,8
 mf_bank,bench_workload_positions_per_cycle,4.643
-mf_bank,cell_area_um2,5323.74
+mf_bank,cell_area_um2,7101.04
 mf_bank,core_area_um2,14061
 mf_bank,die_area_um2,14331.1
 mf_bank,excepted_endpoints,0
 mf_bank,exceptions,2
-mf_bank,hold_slack_ns,0.006011
+mf_bank,hold_slack_ns,0.004157
 mf_bank,period_ns,1.2195
-mf_bank,power_mw,15.9426
-mf_bank,setup_slack_ns,0.017613
-mf_bank,synth_cells,25073
-mf_bank,timed_endpoints,28464
-mf_bank,wire_length_um,407715
+mf_bank,power_mw,18.2471
+mf_bank,setup_slack_ns,0.006811
+mf_bank,synth_cells,30507
+mf_bank,timed_endpoints,43510
+mf_bank,wire_length_um,482248
 mf_bank_eco,bench_latency_cycles,11
 mf_bank_eco,bench_peak_positions_per_cycle,8
 mf_bank_eco,bench_workload_positions_per_cycle,4.643
-mf_bank_eco,cell_area_um2,5323.74
+mf_bank_eco,cell_area_um2,7101.04
 mf_bank_eco,core_area_um2,14061
 mf_bank_eco,die_area_um2,14331.1
 mf_bank_eco,excepted_endpoints,0
 mf_bank_eco,exceptions,2
-mf_bank_eco,hold_slack_ns,0.006011
+mf_bank_eco,hold_slack_ns,0.004157
 mf_bank_eco,period_ns,1.1765
-mf_bank_eco,power_mw,16.3037
-mf_bank_eco,setup_slack_ns,0.006873
-mf_bank_eco,synth_cells,25073
-mf_bank_eco,timed_endpoints,28464
-mf_bank_eco,touched_pct,0.00998735
-mf_bank_eco,wire_length_um,407715
+mf_bank_eco,power_mw,18.6979
+mf_bank_eco,setup_slack_ns,0.005393
+mf_bank_eco,synth_cells,30507
+mf_bank_eco,timed_endpoints,43510
+mf_bank_eco,touched_pct,0.413414
+mf_bank_eco,wire_length_um,482248

@@ -168,3 +168,48 @@ What failed
 
 No round failed. Hold at SS at the top stays +3.0 ps, the figure of the
 frozen database; no round changed a clock tree.
+
+Rounds on the present bank (run 32)
+-----------------------------------
+
+The writeback queue of 56 entries changed the frozen netlist, and the rounds
+ran again on run 32's routed bank (commit 4a83e68, ``make
+speedbin-bank-final NUM_CORES=1``, then ``make speedbin-bank-views``):
+
+.. list-table:: Speed-bin ECO rounds on the bank, run 32, commit 4a83e68
+   :header-rows: 1
+
+   * - level
+     - round
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - added, resized, moved
+     - share of instances
+   * - ``mf_bank``
+     - 0 (routed database)
+     - -36.2, 127 endpoints
+     - -1,460.9
+     - +4.2
+     - 0, 0, 0
+     - 0 of 36,767
+   * - ``mf_bank``
+     - 1 (threshold swaps)
+     - +5.4
+     - 0
+     - +4.2
+     - 0, 152, 0
+     - 0.41%, SLVT 0.42% of standard cells
+   * - ``mf_bank``
+     - 2 (sizing and buffers)
+     - nothing to repair
+     - 0
+     - +4.2
+     - 0, 152, 0
+     - 0.41%
+
+``mf_bank_eco`` gave SIGNOFF PASS on round 2's database (29 passed): setup
++5.4 ps at SS, hold +4.2 ps at FF at 1176.5 ps, 0.41% of the instances
+touched (run 32).
+
+The top's rounds wait for the top laid out on this bank (run 33).

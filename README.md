@@ -17,15 +17,16 @@ for the bank `mf_bank` and the top `charcoal_mf` at 0.82 GHz (1219.5 ps) and,
 after two ECO rounds on the frozen routed databases, for their speed-bin
 revisions `mf_bank_eco` and `charcoal_mf_eco` at 0.85 GHz (1176.5 ps).
 
-**The present main is not signed off.** Its bank's writeback queue has 56
-entries (32 in release 1.0), so that a bank offered one operation per cycle
-keeps the peak rate and the latency on random streams. The bank laid out from
-it in run 31 meets setup (+12.7 ps) and hold (+4.0 ps) at 1219.5 ps routed,
-but its sign-off fails on slew at 9 pins (29 in run 30), and the top has not
-been laid out on it (Status below). Neither level is signed off from
-this RTL. The layout figures below that name run 27 are those of release
-1.0. Known misses and weaknesses are in the Status section below and
-in *Charcoal-MF Integration*, section Known misses.
+**The present main is not signed off at both levels.** Its bank's
+writeback queue has 56 entries (32 in release 1.0), so that a bank offered
+one operation per cycle keeps the peak rate and the latency on random
+streams. The bank laid out from it in run 32 gave SIGNOFF PASS (`mf_bank`,
+recorded in `runs/signoff.csv`), and its speed-bin rounds met 1176.5 ps
+(`mf_bank_eco` SIGNOFF PASS, 152 threshold swaps). The top has not yet been signed off on this bank
+(run 33 lays it out on the signed-off bank; its detailed route had not ended at this commit), so `charcoal_mf` and `charcoal_mf_eco` have no sign-off from
+this RTL, and the top's figures below that name run 27 are those of release
+1.0. Known misses and weaknesses are in the Status section below and in
+*Charcoal-MF Integration*, section Known misses.
 
 ## Targets and results
 
@@ -36,12 +37,12 @@ in *Charcoal-MF Integration*, section Known misses.
 | latency, key to candidates | at most 12 cycles in every stream | 11, the largest of the peak run's 16 streams and of seeds 1 to 200 | bench `test=peak` and `scripts/peak_sweep.sh`, run 30, commit 7e2ac0d |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30, 18 of 20 in control logic; bank 30 of 30, 18 of 20 | runs 23 and 27 |
-| bank setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +17.6 ps at sign-off and on the routed database, +64.1 ps at global route (run 27, commit e053aff); present main: +12.7 ps routed (run 31, commit c3c56fb), +56.3 ps at global route (run 30) | runs 30 and 31 |
-| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -25.4 ps, TNS -387.2 ps, 24 endpoints on the frozen database; +6.9 ps after 3 threshold swaps in round 1 (0.01% of 30,038 instances) (run 27, commit e053aff); present main: -30.3 ps, TNS -1,124.4 ps, 112 endpoints routed, no round run | run 31, commit c3c56fb |
-| bank hold | no violation | release 1.0: +6.0 ps at sign-off, after 14 hold swaps (run 27); present main: +4.0 ps at FF routed, after 15 hold swaps | run 31 |
-| bank clock slew at TT | at most 60 ps | 43.8 ps (107.0 ps in run 19) | run 27 |
-| bank slew at SS | at most 320 ps | missed in the present main: 9 pins over, up to 329.8 ps, six of them clock-gate `SE` pins (run 31); 29 pins, all `SE`, up to 371.3 ps in run 30; none over in release 1.0 | run 31 |
-| bank detailed route | at most 1 h on 14 threads | 31 min 33 s on 14 threads (31 min 28 s in run 30; 18 min 58 s in release 1.0, run 27; 2 h 4 min in run 19) | run 31 |
+| bank setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +17.6 ps at sign-off and on the routed database, +64.1 ps at global route (run 27, commit e053aff); present main: +6.8 ps at sign-off and routed after the ECO, +18.4 ps at global route | run 32, commit 4a83e68 |
+| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -25.4 ps, TNS -387.2 ps, 24 endpoints on the frozen database; +6.9 ps after 3 threshold swaps in round 1 (0.01% of 30,038 instances) (run 27, commit e053aff); present main: -36.2 ps, TNS -1,460.9 ps, 127 endpoints on the routed bank; +5.4 ps after 152 threshold swaps in round 1 (0.41% of 36,767 instances) | run 32, commit 4a83e68 |
+| bank hold | no violation | release 1.0: +6.0 ps at sign-off, after 14 hold swaps (run 27); present main: +4.2 ps at FF at sign-off, after 13 hold swaps | run 32 |
+| bank clock slew at TT | at most 60 ps | release 1.0: 43.8 ps (107.0 ps in run 19) (run 27); present main: 55.9 ps at sign-off after one clock gate's SLVT swap in the ECO (60.3 ps before it) | run 32 |
+| bank slew at SS | at most 320 ps | none over in the present main (run 32), after a second slew repair at global route; 9 pins over in run 31 and 29 in run 30; none over in release 1.0 | run 32 |
+| bank detailed route | at most 1 h on 14 threads | 49 min 55 s on 8 threads beside a top on 6 (run 32); 31 min 33 s on 14 threads (run 31); 18 min 58 s in release 1.0 (run 27); 2 h 4 min in run 19 | runs 31 and 32 |
 | top setup at SS, 1219.5 ps | WNS at least 0 | +20.9 ps at sign-off, +19.8 ps on the routed database | run 27, commit e053aff |
 | top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -4.9 ps, TNS -7.7 ps, 2 endpoints on the frozen database; +6.5 ps after 3 threshold swaps in round 1 (0.01% of 58,766 instances) | run 27, commit e053aff |
 | top hold | no violation | +3.0 ps at SS and +8.2 ps at FF at sign-off | run 27, commit e053aff |
@@ -50,23 +51,23 @@ in *Charcoal-MF Integration*, section Known misses.
 | bank partition utilization | 53% | missed: 64.7% placed with scan (9,092 um²), in the locked outline (65.0% in run 29; 53.1% with 32 writeback entries, run 10); CI's floorplan check reports it as a listed miss and fails above 66% | run 30 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
-| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | 0% at both levels in the base revision; 0.01% at both levels after the ECO | run 27 |
+| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | release 1.0: 0% at both levels in the base revision, 0.01% at both levels after the ECO (run 27); present main bank: one SLVT clock gate in the base revision, 0.42% after the speed-bin rounds | runs 27 and 32 |
 | bank cells | about 24,000 | 30,507 at synthesis with 56 writeback entries and the row register (30,173 without it, run 29; 25,073 with 32 entries, run 10) | run 30 |
 | top cells of its own | about 17,000 (corrected to about 41,000 by unit in the specification) | 40,870 at synthesis | runs 16 and 17 |
-| static IR drop in a bank | at most 1.0% | 0.30% | run 27 |
-| bank power, workload at TT | | 15.9 mW (16.3 mW in the speed-bin revision) | run 27 |
+| static IR drop in a bank | at most 1.0% | 0.30% (release 1.0, run 27; 0.30% in run 32) | runs 27 and 32 |
+| bank power, workload at TT | | release 1.0: 15.9 mW (16.3 mW in the speed-bin revision) (run 27); present main: 18.2 mW | runs 27 and 32 |
 | top power, workload at TT | | 139.3 mW | run 27 |
 | routing and layout decks | no violation | none at either level; deck and LVS pass at both levels | run 27 |
 | static IR drop at the top | at most 2.0% | 1.36%, fed at the bump positions | run 27 |
 | clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | clock slew 39.0 ps at TT; port skew 55.9 ps at SS against 61.0 ps (58.8 ps in the revision), 0 of 855 port registers over (71.0 ps in run 26) | run 27, commit e053aff |
 | scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 27 |
 | `make signoff` from a clean checkout | at most 6 h | 5 h 0 min 21 s on 14 threads, CI beside it on one for its first 50 min (5 h 16 min 48 s in run 26) | run 27 |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `mf_bank`, `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` SIGNOFF PASS | run 27, commit e053aff |
+| sign-off | SIGNOFF PASS at both levels, both revisions | release 1.0: `mf_bank`, `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` SIGNOFF PASS (run 27, commit e053aff); present main: `mf_bank` SIGNOFF PASS (recorded), `mf_bank_eco` SIGNOFF PASS (recorded); the top not yet signed off | runs 27 and 32 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed and routed
 pictures of both levels are in `doc/images`. The bank's pictures are those
-of runs 30 (placed) and 31 (routed), and the top's routed picture that of run 27, written by
+of runs 30 (placed) and 32 (routed), and the top's routed picture that of run 27, written by
 `flow/mf_bank/routed_image.py` (`make final-bank` and `make final-top`); the
 bank's placed picture is written by `flow/mf_bank/layout_image.py`
 (`make place-bank`), and the top's placed picture is an earlier run's.
@@ -85,9 +86,9 @@ revisions; its speed-bin rounds on that run's routed databases are recorded in
 `runs/speed-bin-rounds.rst`. The netlist frozen there changed once, for the
 bank's writeback queue (56 entries), with the outlines, partition pins and
 macro placement kept. Both levels are laid out again from that change, and
-the speed-bin rounds run again on the new routed databases (runs 29 and 30;
-the bank is routed in runs 30 and 31, the top and the rounds are still to
-come). The ECO
+the speed-bin rounds run again on the new routed databases (runs 29 to 33:
+the bank is routed in runs 30 to 32, and its sign-off and speed-bin rounds
+are those of run 32; the top is run 33). The ECO
 scripts in `eco/` and the flow's ECO stages find their changes on whatever
 routed database they are given, so none is tied to release 1.0's databases;
 each round is recorded with the run that made it.
@@ -180,25 +181,16 @@ of 150,000 before the row register, run 29).
 
 Open:
 
-- **The present main is not signed off.** The bank laid out in run 30
-  (commit d235d00) reads setup +56.3 ps at its global route and, routed and
-  after its ECO, +2.9 ps at 1219.5 ps and hold +5.7 ps at FF. Its sign-off
-  run (`signoff run signoff/mf_bank.toml`, not recorded) failed on
-  electrical, slew at 29 clock-gate `SE` pins on the scan-enable tree (up to
-  371 ps at SS and 392 ps at FF against 320 ps; 30 such pins in run 29), and
-  on the record item, which only a recorded release run passes. The bank's
-  repair after global routing now keeps 40% below the slew limit instead of
-  20% (commit c3c56fb). Run 31, from run 30's clock-tree database with that
-  change, reads +12.7 ps at 1219.5 ps and hold +4.0 ps at FF routed, and 9
-  pins over the slew limit at SS (worst 329.8 ps), so its sign-off still
-  fails on electrical. The top was not laid out on this bank, so
-  `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` have no sign-off from
-  this RTL, and the layout figures in the table that name run 27 are release
-  1.0's, with 32 queue entries.
-- At the speed-bin period of 1176.5 ps the routed bank reads -30.3 ps over
-  112 endpoints (run 31; -40.1 ps over 66 in run 30, -25.4 ps over 24 in
-  release 1.0), worst on the lookup's select into the row register. The
-  speed-bin rounds have not been run on it.
+- **The top is not signed off on the present bank.** The bank of run 32
+  (commits 778d184 and 4a83e68: a second slew repair at the end of the
+  global route stage, and an ECO session that swaps a clock driver to its
+  faster twin where a register clock pin reads above 57 ps at TT) gave
+  SIGNOFF PASS with setup +6.8 ps at SS, hold +4.2 ps at FF and clock slew
+  55.9 ps at TT, and its speed-bin revision `mf_bank_eco` SIGNOFF PASS at 1176.5 ps after one round of 152 threshold swaps (0.41% of the instances; setup +5.4 ps). The top laid out on it (run 33, commit 2d003ee) had not finished its detailed route at this commit, so `charcoal_mf` and `charcoal_mf_eco` have no sign-off from this RTL, and the top's speed-bin rounds have not run.
+- The bank's clock-slew margin is thin: one writeback clock-gate copy (8
+  registers over 20 um) read 60.3 ps at TT before the ECO's SLVT swap and
+  55.9 ps after it, and run 31, from the same tree, read 57.7 ps. The swap
+  is an ECO remedy; the tree's copies are not sized for it.
 - A held cycle stays possible at 56 entries: the bank cycle model holds in 3
   of 100,000 runs, about one stream of eight banks in 4,000, and the latency
   limit leaves room for one held cycle per bank.
@@ -207,16 +199,19 @@ Open:
   specification's limit, so the outline cannot grow; the floorplan check in CI
   reports the figure as a listed miss and fails when it rises above 66% or
   meets the target again.
-- The bank loses 53.4 ps of setup from global route to the routed database
-  in run 30 (46.5 ps in release 1.0, run 27; target about 20 ps). Run 28
+- The bank loses 54.9 ps of setup from global route to the routed database
+  before its ECO in run 32 (53.4 ps in run 30, 46.5 ps in release 1.0, run
+  27; target about 20 ps). Run 28
   traced release 1.0's loss to the
   estimate's layer capacitance over the whole bank (extraction 10.7% above it
   on nets of 10 um or more, M2 read at 0.111 fF/um against 0.211 fitted), not
   to vias; timed with the fitted values, release 1.0's global routes read
   +1.5 ps against +17.6 ps routed. The fit is not applied.
-- The top's hold repair at 20 ps of margin adds about 9,650 buffers, up to 17
-  on one input wire, and lengthens its tree stage and detailed route (release
-  1.0).
+- The top's hold repair at 20 ps of margin adds about 9,650 buffers (release
+  1.0), up to 17 on one input wire, and lengthens its tree stage and
+  detailed route. On run 32's bank views it stopped on the resizer's cap of
+  20% of the instances after 9,803 buffers; the cap is now 25% (commit
+  2d003ee).
 - The hash takes a key's bank bits almost only from its three low bytes, so the
   fourth byte moves a key among one or two banks at most. The rates are met;
   `model/bank_spread.py` measures the spread (*Charcoal-MF Integration*,
