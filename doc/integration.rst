@@ -19,7 +19,7 @@ revision at 1219.5 ps and in the speed-bin revision at 1176.5 ps, and every
 own check passed. The present design, whose bank has 56 writeback entries
 instead of 32, is signed off at the bank only: its bank, routed in run 32,
 gave SIGNOFF PASS at 1219.5 ps and met 1176.5 ps after one speed-bin round,
-and the top is laid out on it in run 33 (its detailed route had not ended when this was written). Section Known misses lists that miss, the thin margins of release 1.0 and
+and the top is laid out on it in run 33 (routed, it fails port skew at SS: 68.8 ps against 61.0 ps). Section Known misses lists that miss, the thin margins of release 1.0 and
 the weaknesses that stand.
 
 .. table:: Outline and measured behaviour
@@ -374,7 +374,7 @@ the ECO had swapped one writeback clock-gate copy to SLVT (60.3 ps before;
 57.7 ps in run 31 from the same tree, so the margin is thin). Its sign-off
 gave SIGNOFF PASS. At the speed-bin period it read -36.2 ps over 127
 endpoints, and round 1 met it with 152 threshold swaps (0.41% of the
-instances); ``mf_bank_eco`` gave SIGNOFF PASS. The top laid out on this bank, run 33, had not finished its detailed route when this was written, so neither ``charcoal_mf`` nor ``charcoal_mf_eco`` is signed off from this design. The bank fills 64.7% of its locked
+instances); ``mf_bank_eco`` gave SIGNOFF PASS. The top laid out on this bank, run 33, routed to GDS with setup +16.3 ps at SS and hold +7.8 ps at FF in a partial sign-off run, which failed port skew at SS (68.8 ps against 61.0 ps, 65 of 854 port registers over), so neither ``charcoal_mf`` nor ``charcoal_mf_eco`` is signed off from this design. The bank fills 64.7% of its locked
 outline once placed (53% in the plan), and it lost 54.9 ps of setup from its
 global route to the routed database before its ECO. The top's hold repair
 after the tree needed 9,940 buffers on run 32's bank views, beyond the

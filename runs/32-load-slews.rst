@@ -223,16 +223,56 @@ synthesis at 07:50. The tree stage (33 min 18 s) found the same 7,733 hold
 endpoints and inserted 9,940 hold buffers; it put the 1,883 port registers
 under 89 clock heads, 931 of them over 31.0 ps from the mean (344 under 34
 heads in run 27). The global route stage (19 min 14 s) inserted 44 buffers
-in 25 nets for slew. Its detailed route started at 08:55 on twelve threads and had not ended at this record's commit.
+in 25 nets for slew. The detailed route converged in 6 passes (22,293, 3,789,
+2,969, 132, 25 and 0 violations) in 1 h 15 min 6 s on twelve threads, and
+the GDS was written at 10:16, 2 h 26 min after the top's synthesis began.
+The ECO stage, which loads the slow and fast views together, made no swap:
+
+.. code-block:: text
+
+   [INFO FLW-0920] ECO before: setup WNS -19.3 ps, TNS -19.3 ps at slow, hold WNS 7.8 ps, TNS 0.0 ps at fast
+   [INFO FLW-0921] ECO: 0 swaps made, no cell moved, 58991 nets keep their wires.
+
+The top's own timing report, one corner a session as ``make
+timing-final-top`` runs it (the slow corner at 1219.5 ps):
+
+.. code-block:: text
+
+   TIMING slow, extracted parasitics, period 1219.5 ps: setup WNS 17.1 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 28.5 ps, TNS 0.0 ps, 0 endpoints failing
+
+Its worst path runs from ``scan_in[2]`` into ``u_bank_1``. The two figures
+differ by 36.4 ps; the ECO session's miss of one endpoint was not traced.
+
+A partial sign-off run on the finished top, ``signoff run
+signoff/charcoal_mf.toml -j 12 --only slack,clocks --out
+build/signoff/charcoal_mf_partial`` (no sign-off, 9 min):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 141 s
+   FAIL  clocks       9 of 10 items passed, 526 s
+           fail port_skew/func/SS/clk: 0.068799 ns (at most 0.060975), u_output_stage.data_reg[482]$_DFF_P_/CLK at 0.6655, mean 0.5967; 65 of 854 port registers over
+
+Setup is +16.3 ps at SS and hold +7.8 ps at FF (+28.5 ps at SS), so the
+ECO session's -19.3 ps is not sign-off's figure; clock slew is 53.1 ps at
+TT. Port skew at SS is 68.8 ps against 61.0 ps, 65 of 854 port registers
+over, the worst an output-stage register 68.8 ps late (55.9 ps in run 27).
+The tree stage had found 931 of 1,883 port registers over 31 ps from the
+mean on this bank's views, against 344 in run 27: the new bank's clock
+arrival at its ports moved the top's balance. The rest of the top's
+sign-off, its own checks and its speed-bin rounds were not run.
 
 What is open
 ------------
 
-* The top on this bank (run 33): its route, ECO and GDS, its sign-off,
-  the own checks across both levels, the top's speed-bin rounds and
-  ``charcoal_mf_eco``'s sign-off. The port registers' clock spread at the
-  tree (931 of 1,883 over 31 ps from the mean) puts the top's port skew at
-  risk.
+* The top on this bank (run 33): port skew at SS, 68.8 ps against 61.0 ps
+  (65 of 854 port registers over); the rest of its sign-off, the own checks
+  across both levels, the top's speed-bin rounds and ``charcoal_mf_eco``'s
+  sign-off were not run. The port registers' clock balance in the tree
+  stage is to be read against this bank's port arrivals.
+* The top's ECO session read -19.3 ps of setup at one endpoint where the
+  top's own one-corner report and sign-off read +17.1 ps and +16.3 ps: not
+  traced (two corners loaded in one session).
 * The bank's clock-slew margin: 55.9 ps at TT against 60 ps rests on one
   SLVT swap in the ECO; the tree's clock-gate copies are not sized for it.
 * The release run: one ``make signoff`` from a clean checkout with

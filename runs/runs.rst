@@ -494,3 +494,14 @@ ps, areas in um² of the core.
      - 0
      - 0 router
      - cells 7,101 um² at sign-off
+   * - 33
+     - ``charcoal_mf``
+     - 2d003ee
+     - on the finished views of run 32's bank; a first top in ``make signoff`` stopped in the tree stage on the resizer's hold-buffer cap (RSZ-0060, 9,803 buffers); with the cap at 25%: 9,940 hold buffers, routed in 6 passes (1 h 15 min on 12 threads), GDS; partial sign-off (``--only slack,clocks``): slack passes, port skew fails at SS (68.8 ps against 61.0 ps); rest not run
+     - +17.1 routed (one corner a session); +16.3 in the partial sign-off
+     - not run
+     - not run
+     - +7.8 at FF in the partial sign-off
+     - 0
+     - 0 router (6 passes)
+     - die 152,670

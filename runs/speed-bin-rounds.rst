@@ -212,4 +212,5 @@ speedbin-bank-final NUM_CORES=1``, then ``make speedbin-bank-views``):
 +5.4 ps at SS, hold +4.2 ps at FF at 1176.5 ps, 0.41% of the instances
 touched (run 32).
 
-The top's rounds wait for the top laid out on this bank (run 33).
+The top's rounds were not run: the top laid out on this bank (run 33) fails
+port skew at SS in a partial sign-off run.

@@ -23,7 +23,7 @@ one operation per cycle keeps the peak rate and the latency on random
 streams. The bank laid out from it in run 32 gave SIGNOFF PASS (`mf_bank`,
 recorded in `runs/signoff.csv`), and its speed-bin rounds met 1176.5 ps
 (`mf_bank_eco` SIGNOFF PASS, 152 threshold swaps). The top has not yet been signed off on this bank
-(run 33 lays it out on the signed-off bank; its detailed route had not ended at this commit), so `charcoal_mf` and `charcoal_mf_eco` have no sign-off from
+(run 33: routed to GDS on the signed-off bank, setup +16.3 ps and hold +7.8 ps in a partial sign-off run, but port skew at SS 68.8 ps against 61.0 ps), so `charcoal_mf` and `charcoal_mf_eco` have no sign-off from
 this RTL, and the top's figures below that name run 27 are those of release
 1.0. Known misses and weaknesses are in the Status section below and in
 *Charcoal-MF Integration*, section Known misses.
@@ -186,7 +186,7 @@ Open:
   global route stage, and an ECO session that swaps a clock driver to its
   faster twin where a register clock pin reads above 57 ps at TT) gave
   SIGNOFF PASS with setup +6.8 ps at SS, hold +4.2 ps at FF and clock slew
-  55.9 ps at TT, and its speed-bin revision `mf_bank_eco` SIGNOFF PASS at 1176.5 ps after one round of 152 threshold swaps (0.41% of the instances; setup +5.4 ps). The top laid out on it (run 33, commit 2d003ee) had not finished its detailed route at this commit, so `charcoal_mf` and `charcoal_mf_eco` have no sign-off from this RTL, and the top's speed-bin rounds have not run.
+  55.9 ps at TT, and its speed-bin revision `mf_bank_eco` SIGNOFF PASS at 1176.5 ps after one round of 152 threshold swaps (0.41% of the instances; setup +5.4 ps). The top laid out on it (run 33, commit 2d003ee) routed in 6 passes to 0 violations and to GDS; a partial sign-off run (`--only slack,clocks`) passed slack (setup +16.3 ps at SS, hold +7.8 ps at FF) and failed port skew at SS, 68.8 ps against 61.0 ps with 65 of 854 port registers over (the worst an output-stage register late). So `charcoal_mf` and `charcoal_mf_eco` have no sign-off from this RTL; the top's whole sign-off, own checks and speed-bin rounds were not run.
 - The bank's clock-slew margin is thin: one writeback clock-gate copy (8
   registers over 20 um) read 60.3 ps at TT before the ECO's SLVT swap and
   55.9 ps after it, and run 31, from the same tree, read 57.7 ps. The swap
