@@ -151,12 +151,12 @@ redone when the content of its inputs changes.
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
 | `sim/` | simulation models of the SRAM macro and of the kit cells that the wrappers instantiate |
-| `tb/`, `tests/` | the self-checking testbench, its vectors and the four-state simulation |
+| `tb/`, `tests/` | the self-checking testbench, its vectors, the four-state simulation, and `tb/pending`, the list of open sign-off items (a row each, with its figure) |
 | `model/` | Python reference model, cycle models and the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, limits and open items |
+| `signoff/` | sign-off configuration and limits |
 | `doc/` | specification, interface, design review and the integration notes for a chip integrator |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -186,7 +186,7 @@ Open:
   global route stage, and an ECO session that swaps a clock driver to its
   faster twin where a register clock pin reads above 57 ps at TT) gave
   SIGNOFF PASS with setup +6.8 ps at SS, hold +4.2 ps at FF and clock slew
-  55.9 ps at TT, and its speed-bin revision `mf_bank_eco` SIGNOFF PASS at 1176.5 ps after one round of 152 threshold swaps (0.41% of the instances; setup +5.4 ps). The top laid out on it (run 33, commit 2d003ee) routed in 6 passes to 0 violations and to GDS; a partial sign-off run (`--only slack,clocks`) passed slack (setup +16.3 ps at SS, hold +7.8 ps at FF) and failed port skew at SS, 68.8 ps against 61.0 ps with 65 of 854 port registers over (the worst an output-stage register late). So `charcoal_mf` and `charcoal_mf_eco` have no sign-off from this RTL; the top's whole sign-off, own checks and speed-bin rounds were not run.
+  55.9 ps at TT, and its speed-bin revision `mf_bank_eco` SIGNOFF PASS at 1176.5 ps after one round of 152 threshold swaps (0.41% of the instances; setup +5.4 ps). The top laid out on it (run 33, commit 2d003ee) routed in 6 passes to 0 violations and to GDS; a partial sign-off run (`--only slack,clocks`) passed slack (setup +16.3 ps at SS, hold +7.8 ps at FF) and failed port skew at SS, 68.8 ps against 61.0 ps with 65 of 854 port registers over (the worst an output-stage register late). So `charcoal_mf` and `charcoal_mf_eco` have no sign-off from this RTL; the top's whole sign-off, own checks and speed-bin rounds were not run. The port-skew miss stands in `tb/pending` with its figure, so that a sign-off run of the top reports it as open; it is not signed off by that row.
 - The bank's clock-slew margin is thin: one writeback clock-gate copy (8
   registers over 20 um) read 60.3 ps at TT before the ECO's SLVT swap and
   55.9 ps after it, and run 31, from the same tree, read 57.7 ps. The swap
