@@ -82,11 +82,40 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 # swap costs several timing queries. The bank keeps its 6 ps, the margin
 # that flat timing needs inside a block.
 TOP_ECO_HOLD_MARGIN = 0
-TOP_ECO = $(call ECO_SESSIONS,$(TOP_ROUTE_ORFS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN),$(TOP_RESULTS),constraints/charcoal_mf_flow.sdc)
+
+# The ECO ends with sessions for port skew, which sign-off judges at every
+# corner: swaps of clock-path cells to their faster or slower twins, SLVT
+# among them, until every port register lies within PORT_SKEW_TARGET of the
+# registers' mean at slow (eco_port_skew.tcl), then a session for each
+# corner of the functional mode and for hold in the shift mode, which fails
+# the stage on port skew, setup, hold or clock slew (eco_port_check.tcl).
+# The target leaves 8.8 ps to the speed-bin revision's 58.8 ps (5% of
+# 1176.5 ps). From there on the top's sessions load the SLVT library too
+# (TOP_SLVT).
+PORT_SKEW_TARGET = 50
+TOP_SLVT = ASAP7_USE_VT='LVT RVT SLVT'
+TOP_PORT_SESSIONS = $(TOP_ROUTE_ORFS) $(TOP_SLVT) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco_port_skew.tcl \
+    RUN_LOG_NAME_STEM=5_4_eco_port_skew CORNERS=slow ECO_SOURCE=5_3_fillcell \
+    ECO_SDC=$(CURDIR)/constraints/charcoal_mf_func.sdc PORT_SKEW_TARGET=$(PORT_SKEW_TARGET) \
+    && $(TOP_ROUTE_ORFS) $(TOP_SLVT) run RUN_SCRIPT=$(CURDIR)/eco/apply_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_port_apply \
+    ECO_INPUT=$(abspath $(TOP_RESULTS))/5_4_eco.odb ECO_SWAPS=$(abspath $(TOP_RESULTS))/5_4_eco_port_swaps.txt \
+    ECO_OUTPUT=$(abspath $(TOP_RESULTS))/5_4_eco.odb \
+    && for check in func:slow func:typical func:fast shift:fast; do \
+      mode=$${check%%:*}; corner=$${check\#*:}; \
+      $(TOP_ROUTE_ORFS) $(TOP_SLVT) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco_port_check.tcl \
+        RUN_LOG_NAME_STEM=5_4_eco_port_check_$${mode}_$$corner CORNERS=$$corner ECO_MODE=$$mode \
+        ECO_SOURCE=5_3_fillcell ECO_SDC=$(CURDIR)/constraints/charcoal_mf_$$mode.sdc || exit 1; \
+    done \
+    && cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+TOP_ECO = $(call ECO_SESSIONS,$(TOP_ROUTE_ORFS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN),$(TOP_RESULTS),constraints/charcoal_mf_flow.sdc) \
+    && $(TOP_PORT_SESSIONS)
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash FORCE
 	$(call write_hash,cat $<; echo "TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)"; \
-	  sha256sum $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/eco_parasitics.tcl $(BANK_FLOW)/eco_apply.tcl)
+	  echo "PORT_SKEW_TARGET=$(PORT_SKEW_TARGET) $(TOP_SLVT)"; \
+	  sha256sum $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/eco_parasitics.tcl $(BANK_FLOW)/eco_apply.tcl \
+	    $(BANK_FLOW)/eco_load.tcl $(TOP_FLOW)/eco_port_skew.tcl $(TOP_FLOW)/eco_port_check.tcl \
+	    $(TOP_FLOW)/eco_port_load.tcl $(TOP_FLOW)/port_registers.tcl eco/apply_swaps.tcl eco/common.tcl)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	$(call run_stage,$(if $(DETAILED_ROUTE_END_ITERATION),$(BANK_ECO_SKIP),$(TOP_ECO)))
@@ -96,7 +125,7 @@ $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/eco.hash FORCE
 	$(call write_hash,cat $<; sha256sum $(BANK_RESULTS)/6_final.gds 2>/dev/null || echo "no bank GDS")
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done
-	$(call run_stage,$(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds)
+	$(call run_stage,$(TOP_ROUTE_ORFS) $(TOP_SLVT) do-finish && $(TOP_ROUTE_ORFS) $(TOP_SLVT) do-gds)
 
 synth-top: $(TOP_STAMPS)/synth.done
 
@@ -130,7 +159,7 @@ timing-place-top: $(TOP_STAMPS)/place.done
 # parasitics, one corner a session
 TOP_ROUTE_TIMING = for check in slow:1219.5 slow:1176.5 fast:1219.5; do \
     corner=$${check%%:*}; period=$${check\#*:}; \
-    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/route_timing.tcl CORNERS=$$corner \
+    $(TOP_ROUTE_ORFS) $(TOP_SLVT) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/route_timing.tcl CORNERS=$$corner \
       RUN_LOG_NAME_STEM=timing_$(1)_$${corner}_$$period CLK_PERIOD_PS=$$period \
       TIMING_ODB=$(abspath $(TOP_RESULTS))/$(1).odb || exit 1; \
   done
