@@ -17,10 +17,12 @@ Release 1.0 is signed off. In run 27, one ``make signoff`` from a clean
 checkout at commit e053aff, the bank and the top gave SIGNOFF PASS in the base
 revision at 1219.5 ps and in the speed-bin revision at 1176.5 ps, and every
 own check passed. The present design, whose bank has 56 writeback entries
-instead of 32, is signed off at the bank only: its bank, routed in run 32,
-gave SIGNOFF PASS at 1219.5 ps and met 1176.5 ps after one speed-bin round,
-and the top is laid out on it in run 33 (routed, it fails port skew at SS: 68.8 ps against 61.0 ps). Section Known misses lists that miss, the thin margins of release 1.0 and
-the weaknesses that stand.
+instead of 32, is signed off at both levels in both revisions: its bank,
+routed in run 32, and the top laid out on it in runs 33 and 34 gave SIGNOFF
+PASS at 1219.5 ps, and again at 1176.5 ps after their speed-bin rounds, in
+runs made step by step in one build folder rather than one ``make signoff``
+from a clean checkout. Section Known misses lists the thin margins and the
+weaknesses that stand.
 
 .. table:: Outline and measured behaviour
 
@@ -112,8 +114,8 @@ In the bank, each gate is copied once for every 8 of its registers within
    ===================================================  =======  ==================  ===
    figure                                               limit    measured            run
    ===================================================  =======  ==================  ===
-   clock slew at the top's registers, TT                60 ps    55.9 ps             16
-   port skew at the top, SS                             61.0 ps  48.9 ps             16
+   clock slew at the top's registers, TT                60 ps    53.1 ps             34
+   port skew at the top, SS                             61.0 ps  44.3 ps             34
    banks against the top's registers after balancing             12.5 ps             16
    bank clock latency and skew, SS                               262.7 ps, 62.9 ps   21
    bank insertion in the routed bank's views, SS, FF             256.2 ps, 159.1 ps  21
@@ -364,7 +366,7 @@ both levels and both revisions in 9 min 54 s.
 Known misses
 ============
 
-The present design is signed off at the bank only. Its bank, with 56
+The present design is signed off at both levels. Its bank, with 56
 writeback entries, one drain read, a spill captured ahead of the head's
 decision and the hit row read at lookup into a row register, was laid out
 in run 32 from run 30's clock tree, with a second slew repair at the end of
@@ -374,7 +376,18 @@ the ECO had swapped one writeback clock-gate copy to SLVT (60.3 ps before;
 57.7 ps in run 31 from the same tree, so the margin is thin). Its sign-off
 gave SIGNOFF PASS. At the speed-bin period it read -36.2 ps over 127
 endpoints, and round 1 met it with 152 threshold swaps (0.41% of the
-instances); ``mf_bank_eco`` gave SIGNOFF PASS. The top laid out on this bank, run 33, routed to GDS with setup +16.3 ps at SS and hold +7.8 ps at FF in a partial sign-off run, which failed port skew at SS (68.8 ps against 61.0 ps, 65 of 854 port registers over), so neither ``charcoal_mf`` nor ``charcoal_mf_eco`` is signed off from this design. The bank fills 64.7% of its locked
+instances); ``mf_bank_eco`` gave SIGNOFF PASS. The top laid out on this
+bank (run 33) clocked 65 output registers up to 68.8 ps after the mean at
+SS, against 61.0 ps: its tree stage balances the port registers on the
+placement estimate and had fed 22 leaves of the output data subtree from
+its root buffer, whose slew then delayed the leaves left below it. The
+top's ECO now ends with swaps of clock-path cells to SLVT (12 in run 34),
+and the top gave SIGNOFF PASS with port skew 44.3 ps at SS, setup +17.5 ps
+at SS and hold +4.4 ps at FF (+7.8 ps before the swaps); at the speed-bin
+period its round 1 made 11 threshold swaps and ``charcoal_mf_eco`` gave
+SIGNOFF PASS. Its thinnest margins: flat setup at 1176.5 ps +2.7 ps at SS,
+flat hold +4.1 ps at FF, the top's hold +4.4 ps at FF and the bank's +4.2 ps,
+and the bank's setup +6.8 ps at 1219.5 ps (runs 32 and 34). The bank fills 64.7% of its locked
 outline once placed (53% in the plan), and it lost 54.9 ps of setup from its
 global route to the routed database before its ECO. The top's hold repair
 after the tree needed 9,940 buffers on run 32's bank views, beyond the

@@ -505,3 +505,14 @@ ps, areas in um² of the core.
      - 0
      - 0 router (6 passes)
      - die 152,670
+   * - 34
+     - ``charcoal_mf``
+     - 6b86e72
+     - run 33's route with the top ECO's port-skew sessions: 12 clock-path swaps to SLVT took the port registers' late arrival at SS from 75.2 ps to 48.3 ps against the mean; port skew in sign-off 44.3 ps at SS (68.8 ps in run 33), 47.2 ps at FF, 0 of 854 over; ``charcoal_mf`` SIGNOFF PASS (recorded) once the stale open item was dropped; speed-bin rounds: round 1, 11 swaps (0.02%); ``charcoal_mf_eco`` SIGNOFF PASS (recorded)
+     - +17.5 at sign-off
+     - -8.0 routed (2 endpoints); +19.5 after round 1
+     - -9.4 routed; 0 after round 1
+     - +4.4 at FF at sign-off (+7.8 before the swaps)
+     - 0
+     - 0 router (as run 33)
+     - die 152,670; cells 9,163 um² at sign-off

@@ -169,8 +169,8 @@ What failed
 No round failed. Hold at SS at the top stays +3.0 ps, the figure of the
 frozen database; no round changed a clock tree.
 
-Rounds on the present bank (run 32)
------------------------------------
+Rounds on the present design (runs 32 and 34)
+---------------------------------------------
 
 The writeback queue of 56 entries changed the frozen netlist, and the rounds
 ran again on run 32's routed bank (commit 4a83e68, ``make
@@ -212,5 +212,46 @@ speedbin-bank-final NUM_CORES=1``, then ``make speedbin-bank-views``):
 +5.4 ps at SS, hold +4.2 ps at FF at 1176.5 ps, 0.41% of the instances
 touched (run 32).
 
-The top's rounds were not run: the top laid out on this bank (run 33) fails
-port skew at SS in a partial sign-off run.
+The top's rounds ran on run 34's routed top (commit 6b86e72, the top's ECO
+with its port-skew swaps) on the views of the bank's last round, as the
+step ``top speed-bin ECO`` of ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` (``make speedbin-top-final``):
+
+.. list-table:: Speed-bin ECO rounds on the top, run 34, commit 6b86e72
+   :header-rows: 1
+
+   * - level
+     - round
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - added, resized, moved
+     - share of instances
+   * - ``charcoal_mf``
+     - 0 (routed database)
+     - -8.0, 2 endpoints
+     - -9.4
+     - +4.4
+     - 0, 0, 0
+     - 0 of 58,850
+   * - ``charcoal_mf``
+     - 1 (threshold swaps)
+     - +19.5
+     - 0
+     - +4.4
+     - 0, 11, 0
+     - 0.02%, SLVT 0.04% of standard cells
+   * - ``charcoal_mf``
+     - 2 (sizing and buffers)
+     - nothing to repair
+     - 0
+     - +4.4
+     - 0, 11, 0
+     - 0.02%
+
+Hold is read at FF and setup at SS, in the functional mode; the shift mode
+passed in every round (round 0: setup +318.3 ps, hold +19.2 ps at FF).
+``charcoal_mf_eco`` gave SIGNOFF PASS on round 2's database (30 passed,
+41 min 56 s on 11 threads): setup +19.5 ps at SS and hold +4.4 ps at FF at
+1176.5 ps, 0.02% of the instances touched, port skew 47.2 ps at FF against
+58.8 ps, clock slew 53.1 ps at TT and 161.8 mW (run 34).

@@ -17,14 +17,15 @@ for the bank `mf_bank` and the top `charcoal_mf` at 0.82 GHz (1219.5 ps) and,
 after two ECO rounds on the frozen routed databases, for their speed-bin
 revisions `mf_bank_eco` and `charcoal_mf_eco` at 0.85 GHz (1176.5 ps).
 
-**The present main is not signed off at both levels.** Its bank's
+The present main is signed off at both levels in both revisions. Its bank's
 writeback queue has 56 entries (32 in release 1.0), so that a bank offered
 one operation per cycle keeps the peak rate and the latency on random
-streams. The bank laid out from it in run 32 gave SIGNOFF PASS (`mf_bank`,
-recorded in `runs/signoff.csv`), and its speed-bin rounds met 1176.5 ps
-(`mf_bank_eco` SIGNOFF PASS, 152 threshold swaps). The top has not yet been signed off on this bank
-(run 33: routed to GDS on the signed-off bank, setup +16.3 ps and hold +7.8 ps in a partial sign-off run, but port skew at SS 68.8 ps against 61.0 ps), so `charcoal_mf` and `charcoal_mf_eco` have no sign-off from
-this RTL, and the top's figures below that name run 27 are those of release
+streams. The bank laid out from it in run 32 and the top laid out on that
+bank in runs 33 and 34 gave SIGNOFF PASS as `mf_bank` and `charcoal_mf`, and
+their speed-bin rounds gave SIGNOFF PASS as `mf_bank_eco` and
+`charcoal_mf_eco`, each recorded in `runs/signoff.csv`. These runs were made
+in one build folder, step by step; no `make signoff` from a clean checkout has
+been run on this RTL. Figures below that name run 27 are those of release
 1.0. Known misses and weaknesses are in the Status section below and in
 *Charcoal-MF Integration*, section Known misses.
 
@@ -43,31 +44,31 @@ this RTL, and the top's figures below that name run 27 are those of release
 | bank clock slew at TT | at most 60 ps | release 1.0: 43.8 ps (107.0 ps in run 19) (run 27); present main: 55.9 ps at sign-off after one clock gate's SLVT swap in the ECO (60.3 ps before it) | run 32 |
 | bank slew at SS | at most 320 ps | none over in the present main (run 32), after a second slew repair at global route; 9 pins over in run 31 and 29 in run 30; none over in release 1.0 | run 32 |
 | bank detailed route | at most 1 h on 14 threads | 49 min 55 s on 8 threads beside a top on 6 (run 32); 31 min 33 s on 14 threads (run 31); 18 min 58 s in release 1.0 (run 27); 2 h 4 min in run 19 | runs 31 and 32 |
-| top setup at SS, 1219.5 ps | WNS at least 0 | +20.9 ps at sign-off, +19.8 ps on the routed database | run 27, commit e053aff |
-| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | -4.9 ps, TNS -7.7 ps, 2 endpoints on the frozen database; +6.5 ps after 3 threshold swaps in round 1 (0.01% of 58,766 instances) | run 27, commit e053aff |
-| top hold | no violation | +3.0 ps at SS and +8.2 ps at FF at sign-off | run 27, commit e053aff |
-| top slew at SS | at most 320 ps | no pin over (19 pins, 454.5 ps in run 19) | run 27 |
-| flat timing, both levels | no violation | func: setup +19.0 ps and hold +3.4 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS, +9.0 ps at FF; at 1176.5 ps setup +7.5 ps, hold +3.4 ps at SS and +5.9 ps at FF | run 27 |
+| top setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +20.9 ps at sign-off, +19.8 ps on the routed database (run 27, commit e053aff); present main: +17.5 ps at sign-off | run 34, commit 6b86e72 |
+| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -4.9 ps, TNS -7.7 ps, 2 endpoints on the frozen database; +6.5 ps after 3 threshold swaps in round 1 (0.01% of 58,766 instances) (run 27, commit e053aff); present main: -8.0 ps, TNS -9.4 ps, 2 endpoints on the routed top; +19.5 ps after 11 threshold swaps in round 1 (0.02% of 58,850 instances) | run 34, commit 6b86e72 |
+| top hold | no violation | release 1.0: +3.0 ps at SS and +8.2 ps at FF at sign-off (run 27); present main: +22.7 ps at SS and +4.4 ps at FF at sign-off | run 34 |
+| top slew at SS | at most 320 ps | no pin over in release 1.0 (run 27) and in the present main (run 34); 19 pins, 454.5 ps in run 19 | runs 27 and 34 |
+| flat timing, both levels | no violation | release 1.0: func: setup +19.0 ps and hold +3.4 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS, +9.0 ps at FF; at 1176.5 ps setup +7.5 ps, hold +3.4 ps at SS and +5.9 ps at FF (run 27); present main: func: setup +6.7 ps and hold +21.4 ps at SS, hold +4.1 ps at FF; shift: hold +35.9 ps at SS, +4.1 ps at FF; at 1176.5 ps setup +2.7 ps, hold +21.4 ps at SS and +4.1 ps at FF | run 34 |
 | bank partition utilization | 53% | missed: 64.7% placed with scan (9,092 um²), in the locked outline (65.0% in run 29; 53.1% with 32 writeback entries, run 10); CI's floorplan check reports it as a listed miss and fails above 66% | run 30 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
-| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | release 1.0: 0% at both levels in the base revision, 0.01% at both levels after the ECO (run 27); present main bank: one SLVT clock gate in the base revision, 0.42% after the speed-bin rounds | runs 27 and 32 |
+| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | release 1.0: 0% at both levels in the base revision, 0.01% at both levels after the ECO (run 27); present main: bank one SLVT clock gate (run 32), top 12 SLVT clock cells (0.02%, run 34) in the base revision; after the speed-bin rounds bank 0.42%, top 0.04% | runs 27, 32 and 34 |
 | bank cells | about 24,000 | 30,507 at synthesis with 56 writeback entries and the row register (30,173 without it, run 29; 25,073 with 32 entries, run 10) | run 30 |
 | top cells of its own | about 17,000 (corrected to about 41,000 by unit in the specification) | 40,870 at synthesis | runs 16 and 17 |
 | static IR drop in a bank | at most 1.0% | 0.30% (release 1.0, run 27; 0.30% in run 32) | runs 27 and 32 |
 | bank power, workload at TT | | release 1.0: 15.9 mW (16.3 mW in the speed-bin revision) (run 27); present main: 18.2 mW | runs 27 and 32 |
-| top power, workload at TT | | 139.3 mW | run 27 |
-| routing and layout decks | no violation | none at either level; deck and LVS pass at both levels | run 27 |
-| static IR drop at the top | at most 2.0% | 1.36%, fed at the bump positions | run 27 |
-| clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | clock slew 39.0 ps at TT; port skew 55.9 ps at SS against 61.0 ps (58.8 ps in the revision), 0 of 855 port registers over (71.0 ps in run 26) | run 27, commit e053aff |
-| scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch | run 27 |
-| `make signoff` from a clean checkout | at most 6 h | 5 h 0 min 21 s on 14 threads, CI beside it on one for its first 50 min (5 h 16 min 48 s in run 26) | run 27 |
-| sign-off | SIGNOFF PASS at both levels, both revisions | release 1.0: `mf_bank`, `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` SIGNOFF PASS (run 27, commit e053aff); present main: `mf_bank` SIGNOFF PASS (recorded), `mf_bank_eco` SIGNOFF PASS (recorded); the top not yet signed off | runs 27 and 32 |
+| top power, workload at TT | | release 1.0: 139.3 mW (run 27); present main: 157.8 mW, of which 146.0 mW in the eight banks | run 34 |
+| routing and layout decks | no violation | none at either level; deck and LVS pass at both levels (release 1.0, run 27; present main, runs 32 and 34) | runs 27, 32 and 34 |
+| static IR drop at the top | at most 2.0% | release 1.0: 1.36% (run 27); present main: 1.56%, fed at the bump positions | run 34 |
+| clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | release 1.0: clock slew 39.0 ps at TT; port skew 55.9 ps at SS against 61.0 ps (58.8 ps in the revision) (run 27, commit e053aff); present main: clock slew 53.1 ps at TT; port skew 44.3 ps at SS, 45.5 ps at TT and 47.2 ps at FF, 0 of 854 port registers over, after 12 clock-path swaps in the top's ECO (68.8 ps at SS in run 33); in the speed-bin revision 47.2 ps at FF against 58.8 ps | run 34, commit 6b86e72 |
+| scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch (release 1.0, run 27; present main, run 34) | runs 27 and 34 |
+| `make signoff` from a clean checkout | at most 6 h | release 1.0: 5 h 0 min 21 s on 14 threads, CI beside it on one for its first 50 min (5 h 16 min 48 s in run 26); not run on the present main | run 27 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | release 1.0: `mf_bank`, `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` SIGNOFF PASS (run 27, commit e053aff); present main: `mf_bank` and `mf_bank_eco` SIGNOFF PASS (run 32, and again in run 34's `make signoff`), `charcoal_mf` and `charcoal_mf_eco` SIGNOFF PASS (run 34), all recorded | runs 27, 32 and 34 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed and routed
 pictures of both levels are in `doc/images`. The bank's pictures are those
-of runs 30 (placed) and 32 (routed), and the top's routed picture that of run 27, written by
+of runs 30 (placed) and 32 (routed), and the top's routed picture that of run 34, written by
 `flow/mf_bank/routed_image.py` (`make final-bank` and `make final-top`); the
 bank's placed picture is written by `flow/mf_bank/layout_image.py`
 (`make place-bank`), and the top's placed picture is an earlier run's.
@@ -86,9 +87,10 @@ revisions; its speed-bin rounds on that run's routed databases are recorded in
 `runs/speed-bin-rounds.rst`. The netlist frozen there changed once, for the
 bank's writeback queue (56 entries), with the outlines, partition pins and
 macro placement kept. Both levels are laid out again from that change, and
-the speed-bin rounds run again on the new routed databases (runs 29 to 33:
+the speed-bin rounds run again on the new routed databases (runs 29 to 34:
 the bank is routed in runs 30 to 32, and its sign-off and speed-bin rounds
-are those of run 32; the top is run 33). The ECO
+are those of run 32; the top is routed in run 33, and its ECO with the
+port-skew swaps, sign-off and speed-bin rounds are those of run 34). The ECO
 scripts in `eco/` and the flow's ECO stages find their changes on whatever
 routed database they are given, so none is tied to release 1.0's databases;
 each round is recorded with the run that made it.
@@ -177,16 +179,29 @@ write data and the drain candidate free of the compares (run 30). The bench
 passes every run, and its peak run passes on all 16 streams and on every
 stream of seeds 1 to 200 (`scripts/peak_sweep.sh`, run 30); the bank's RTL
 held in none of 60,000 random runs (`model/bank_hold_rate.sh`, run 30; none
-of 150,000 before the row register, run 29).
+of 150,000 before the row register, run 29). The bank laid out from it (run
+32) and the top laid out on that bank (runs 33 and 34, the top's ECO ending
+in port-skew swaps) gave SIGNOFF PASS in both revisions.
 
 Open:
 
-- **The top is not signed off on the present bank.** The bank of run 32
-  (commits 778d184 and 4a83e68: a second slew repair at the end of the
-  global route stage, and an ECO session that swaps a clock driver to its
-  faster twin where a register clock pin reads above 57 ps at TT) gave
-  SIGNOFF PASS with setup +6.8 ps at SS, hold +4.2 ps at FF and clock slew
-  55.9 ps at TT, and its speed-bin revision `mf_bank_eco` SIGNOFF PASS at 1176.5 ps after one round of 152 threshold swaps (0.41% of the instances; setup +5.4 ps). The top laid out on it (run 33, commit 2d003ee) routed in 6 passes to 0 violations and to GDS; a partial sign-off run (`--only slack,clocks`) passed slack (setup +16.3 ps at SS, hold +7.8 ps at FF) and failed port skew at SS, 68.8 ps against 61.0 ps with 65 of 854 port registers over (the worst an output-stage register late). So `charcoal_mf` and `charcoal_mf_eco` have no sign-off from this RTL; the top's whole sign-off, own checks and speed-bin rounds were not run. The port-skew miss stands in `tb/pending` with its figure, so that a sign-off run of the top reports it as open; it is not signed off by that row.
+- No `make signoff` from a clean checkout has been run on this RTL: the four
+  SIGNOFF PASS of the present main come from runs 32 and 34, made step by
+  step in one build folder, and the release run of release 1.0 (run 27) is
+  the last whole one.
+- The top's port skew rests on an ECO: the tree stage balances the port
+  registers on the placement estimate, and on run 32's bank it fed 22 leaves
+  of the output data subtree from its root buffer, whose slew then delayed
+  the leaves left below (run 33: 68.8 ps at SS against 61.0 ps). The top's
+  ECO stage swaps 12 clock-path cells to SLVT and reads 44.3 ps at SS in
+  sign-off (run 34); the tree stage's balancing is not changed. The swaps
+  cost 3.4 ps of hold at FF (+4.4 ps at sign-off).
+- The ECO's first session (`flow/mf_bank/eco.tcl`, shared by both levels)
+  sources the SDC before it reads the extraction, so its port budgets count
+  from a register chosen on unloaded wires: on the top it reads -19.3 ps of
+  setup where sign-off reads +17.5 ps (run 34), and its figures on port
+  paths are off by that much. The port-skew sessions read the extraction
+  first.
 - The bank's clock-slew margin is thin: one writeback clock-gate copy (8
   registers over 20 um) read 60.3 ps at TT before the ECO's SLVT swap and
   55.9 ps after it, and run 31, from the same tree, read 57.7 ps. The swap
