@@ -1,11 +1,9 @@
 # port skew by swaps, the first of the top's last ECO sessions
 # The tree stage balances the port registers on the placement estimate
-# (clock_tree_repair.tcl), and the routed top can still hold some of them
-# further from the mean. On run 32's bank the routed top of run 33 clocked
-# 65 output registers more than 61.0 ps after the mean at SS: the tree stage
-# had fed most leaves of the output data gate's subtree from its root
-# buffer, whose 26 loads then gave 87.5 ps of slew, and the four leaves
-# left one level lower arrived up to 37 ps after the others.
+# (clock_tree_repair.tcl), and on the routed top some of them can still lie
+# further from the mean than the specification's port skew allows. This
+# session brings them back by threshold swaps on their clock paths, which
+# change no wire, so the routed database stays as it is.
 #
 # In this session, at the slow corner alone, with the functional SDC on the
 # extraction of the routed database after the ECO's other swaps, the port
@@ -14,12 +12,12 @@
 # LVT to SLVT) for a late register or its slower twin for an early one, and
 # the swap is kept where the largest offset falls, or stays and the sum of
 # the offsets beyond PORT_SKEW_TARGET falls. The steps end once every port
-# register is within the target. A swap keeps the footprint and the pins, so
-# no wire changes; the resizer is not used (see the bank's eco.tcl). Offsets
-# are read on the late arrival, a few percent above sign-off's, which counts
-# from midway between the early and the late one. The swaps go to
-# 5_4_eco_port_swaps.txt, which eco/apply_swaps.tcl makes on the routed
-# database, and eco_port_check.tcl times the result at each corner.
+# register is within the target. The resizer is not used (see the bank's
+# eco.tcl). Offsets are read on the late arrival, a few percent above
+# sign-off's, which counts from midway between the early and the late one.
+# The swaps go to 5_4_eco_port_swaps.txt, which eco/apply_swaps.tcl makes on
+# the routed database, and eco_port_check.tcl times the result at each
+# corner.
 source [file join [file dirname [info script]] eco_port_load.tcl]
 set db [ord::get_db]
 
