@@ -17,11 +17,11 @@ Release 1.0 is signed off. In run 27, one ``make signoff`` from a clean
 checkout at commit e053aff, the bank and the top gave SIGNOFF PASS in the base
 revision at 1219.5 ps and in the speed-bin revision at 1176.5 ps, and every
 own check passed. The present design, whose bank has 56 writeback entries
-instead of 32, is signed off at both levels in both revisions: its bank,
-routed in run 32, and the top laid out on it in runs 33 and 34 gave SIGNOFF
-PASS at 1219.5 ps, and again at 1176.5 ps after their speed-bin rounds, in
-runs made step by step in one build folder rather than one ``make signoff``
-from a clean checkout. Section Known misses lists the thin margins and the
+instead of 32, is not signed off: its bank, routed in run 32, and the top
+laid out on it in runs 33 and 34 gave SIGNOFF PASS at 1219.5 ps, and again at
+1176.5 ps after their speed-bin rounds, but in runs made step by step in one
+build folder, and no ``make signoff`` from a clean checkout has been run on
+it. Section Known misses lists the thin margins and the
 weaknesses that stand.
 
 .. table:: Outline and measured behaviour
@@ -366,7 +366,8 @@ both levels and both revisions in 9 min 54 s.
 Known misses
 ============
 
-The present design is signed off at both levels. Its bank, with 56
+The present design is not signed off, since no ``make signoff`` from a clean
+checkout has been run on it. Its bank, with 56
 writeback entries, one drain read, a spill captured ahead of the head's
 decision and the hit row read at lookup into a row register, was laid out
 in run 32 from run 30's clock tree, with a second slew repair at the end of

@@ -17,17 +17,18 @@ for the bank `mf_bank` and the top `charcoal_mf` at 0.82 GHz (1219.5 ps) and,
 after two ECO rounds on the frozen routed databases, for their speed-bin
 revisions `mf_bank_eco` and `charcoal_mf_eco` at 0.85 GHz (1176.5 ps).
 
-The present main is signed off at both levels in both revisions. Its bank's
-writeback queue has 56 entries (32 in release 1.0), so that a bank offered
-one operation per cycle keeps the peak rate and the latency on random
-streams. The bank laid out from it in run 32 and the top laid out on that
+The present main is not signed off. Its bank's writeback queue has 56
+entries (32 in release 1.0), so that a bank offered one operation per cycle
+keeps the peak rate and the latency on random streams. A design is signed
+off when one `make signoff` from a clean checkout gives SIGNOFF PASS at every
+level in both revisions and every own check passes, and no such run has been
+made on this RTL: the bank laid out in run 32 and the top laid out on that
 bank in runs 33 and 34 gave SIGNOFF PASS as `mf_bank` and `charcoal_mf`, and
-their speed-bin rounds gave SIGNOFF PASS as `mf_bank_eco` and
-`charcoal_mf_eco`, each recorded in `runs/signoff.csv`. These runs were made
-in one build folder, step by step; no `make signoff` from a clean checkout has
-been run on this RTL. Figures below that name run 27 are those of release
-1.0. Known misses and weaknesses are in the Status section below and in
-*Charcoal-MF Integration*, section Known misses.
+their speed-bin rounds as `mf_bank_eco` and `charcoal_mf_eco`, in runs made
+step by step in one build folder, and the top's port-skew swaps at the end of
+its ECO stage have not been built from a clean checkout. Figures below that
+name run 27 are those of release 1.0. Known misses and weaknesses are in the
+Status section below and in *Charcoal-MF Integration*, section Known misses.
 
 ## Targets and results
 
@@ -63,7 +64,7 @@ been run on this RTL. Figures below that name run 27 are those of release
 | clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | release 1.0: clock slew 39.0 ps at TT; port skew 55.9 ps at SS against 61.0 ps (58.8 ps in the revision) (run 27, commit e053aff); present main: clock slew 53.1 ps at TT; port skew 44.3 ps at SS, 45.5 ps at TT and 47.2 ps at FF, 0 of 854 port registers over, after 12 clock-path swaps in the top's ECO (68.8 ps at SS in run 33); in the speed-bin revision 47.2 ps at FF against 58.8 ps | run 34, commit 6b86e72 |
 | scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch (release 1.0, run 27; present main, run 34) | runs 27 and 34 |
 | `make signoff` from a clean checkout | at most 6 h | release 1.0: 5 h 0 min 21 s on 14 threads, CI beside it on one for its first 50 min (5 h 16 min 48 s in run 26); not run on the present main | run 27 |
-| sign-off | SIGNOFF PASS at both levels, both revisions | release 1.0: `mf_bank`, `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` SIGNOFF PASS (run 27, commit e053aff); present main: `mf_bank` and `mf_bank_eco` SIGNOFF PASS (run 32, and again in run 34's `make signoff`), `charcoal_mf` and `charcoal_mf_eco` SIGNOFF PASS (run 34), all recorded | runs 27, 32 and 34 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | release 1.0: `mf_bank`, `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` SIGNOFF PASS (run 27, commit e053aff); present main: not signed off, no `make signoff` from a clean checkout; in runs made step by step `mf_bank` and `mf_bank_eco` SIGNOFF PASS (run 32, and again in run 34's `make signoff`), `charcoal_mf` and `charcoal_mf_eco` SIGNOFF PASS (run 34), all recorded | runs 27, 32 and 34 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed and routed
@@ -181,7 +182,9 @@ stream of seeds 1 to 200 (`scripts/peak_sweep.sh`, run 30); the bank's RTL
 held in none of 60,000 random runs (`model/bank_hold_rate.sh`, run 30; none
 of 150,000 before the row register, run 29). The bank laid out from it (run
 32) and the top laid out on that bank (runs 33 and 34, the top's ECO ending
-in port-skew swaps) gave SIGNOFF PASS in both revisions.
+in port-skew swaps) gave SIGNOFF PASS in both revisions in runs made step
+by step in one build folder. The present main is not signed off until one
+`make signoff` from a clean checkout passes.
 
 Open:
 
