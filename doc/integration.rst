@@ -17,11 +17,10 @@ Release 1.0 is signed off. In run 27, one ``make signoff`` from a clean
 checkout at commit e053aff, the bank and the top gave SIGNOFF PASS in the base
 revision at 1219.5 ps and in the speed-bin revision at 1176.5 ps, and every
 own check passed. The present design, whose bank has 56 writeback entries
-instead of 32, is not signed off: its bank, routed in run 32, and the top
-laid out on it in runs 33 and 34 gave SIGNOFF PASS at 1219.5 ps, and again at
-1176.5 ps after their speed-bin rounds, but in runs made step by step in one
-build folder, and no ``make signoff`` from a clean checkout has been run on
-it. Section Known misses lists the thin margins and the
+instead of 32, is signed off at both levels in both revisions: in run 35,
+one ``make signoff`` from a clean checkout at commit e833d45, the bank and
+the top gave SIGNOFF PASS at 1219.5 ps and, after their speed-bin rounds,
+at 1176.5 ps, and every own check passed. Section Known misses lists the thin margins and the
 weaknesses that stand.
 
 .. table:: Outline and measured behaviour
@@ -320,10 +319,12 @@ The base revision runs at 1219.5 ps (0.82 GHz).
 The stages can also be built one at a time (``synth-bank``, ``place-bank``,
 ``cts-bank``, ``grt-bank``, ``route-bank``, and ``synth-top`` to ``route-top``
 likewise). ``make signoff NUM_CORES=14`` from a clean checkout and an empty
-build folder took 5 h 0 min 21 s in run 27, the release run: the bank 50 min to GDS
-(19 min of detailed routing), the top 2 h 3 min from its floorplan to GDS
-(1 h 3 min of detailed routing), the speed-bin revision of both levels
-40 min for its rounds and streams, and the sign-off runs, own checks and views the rest.
+build folder took 5 h 55 min 47 s in run 35 on the present design: the bank
+1 h 56 min to GDS (52 min of clock tree, 31 min of detailed routing), the
+top 1 h 55 min from its floorplan to GDS (29 min of clock tree, 54 min of
+detailed routing), the speed-bin revision of both levels 43 min for its
+rounds and streams, and the sign-off runs, own checks and views the rest.
+Release 1.0's run (run 27) took 5 h 0 min 21 s.
 
 The speed-bin revision runs at 1176.5 ps (0.85 GHz). It is a set of ECO
 rounds on the frozen routed databases of the base revision, with no change of
@@ -366,36 +367,27 @@ both levels and both revisions in 9 min 54 s.
 Known misses
 ============
 
-The present design is not signed off, since no ``make signoff`` from a clean
-checkout has been run on it. Its bank, with 56
-writeback entries, one drain read, a spill captured ahead of the head's
-decision and the hit row read at lookup into a row register, was laid out
-in run 32 from run 30's clock tree, with a second slew repair at the end of
-the global route stage: after its ECO, setup +6.8 ps at 1219.5 ps, hold
-+4.2 ps at FF, no pin over the slew limit, and clock slew 55.9 ps at TT once
-the ECO had swapped one writeback clock-gate copy to SLVT (60.3 ps before;
-57.7 ps in run 31 from the same tree, so the margin is thin). Its sign-off
-gave SIGNOFF PASS. At the speed-bin period it read -36.2 ps over 127
-endpoints, and round 1 met it with 152 threshold swaps (0.41% of the
-instances); ``mf_bank_eco`` gave SIGNOFF PASS. The top laid out on this
-bank (run 33) clocked 65 output registers up to 68.8 ps after the mean at
-SS, against 61.0 ps: its tree stage balances the port registers on the
-placement estimate and had fed 22 leaves of the output data subtree from
-its root buffer, whose slew then delayed the leaves left below it. The
-top's ECO now ends with swaps of clock-path cells to SLVT (12 in run 34),
-and the top gave SIGNOFF PASS with port skew 44.3 ps at SS, setup +17.5 ps
-at SS and hold +4.4 ps at FF (+7.8 ps before the swaps); at the speed-bin
-period its round 1 made 11 threshold swaps and ``charcoal_mf_eco`` gave
-SIGNOFF PASS. Its thinnest margins: flat setup at 1176.5 ps +2.7 ps at SS,
-flat hold +4.1 ps at FF, the top's hold +4.4 ps at FF and the bank's +4.2 ps,
-and the bank's setup +6.8 ps at 1219.5 ps (runs 32 and 34). The bank fills 64.7% of its locked
-outline once placed (53% in the plan), and it lost 54.9 ps of setup from its
-global route to the routed database before its ECO. The top's hold repair
-after the tree needed 9,940 buffers on run 32's bank views, beyond the
-resizer's default cap of 20% of the instances, which now stands at 25%. At
-56 entries a held cycle stays possible: the bank cycle model holds in 3 of
-100,000 runs, about one peak stream in 4,000, and the 12-cycle limit leaves
-room for one held cycle per bank.
+The present design is signed off at both levels in both revisions (run 35).
+Its bank, with 56 writeback entries, one drain read, a spill captured ahead
+of the head's decision and the hit row read at lookup into a row register,
+reads after its ECO setup +6.8 ps at 1219.5 ps, hold +4.2 ps at FF, no pin
+over the slew limit, and clock slew 55.9 ps at TT once the ECO has swapped
+one writeback clock-gate copy to SLVT (60.3 ps before, so the margin is
+thin). At the speed-bin period it reads -36.2 ps over 127 endpoints, and
+round 1 meets it with 152 threshold swaps (0.41% of the instances). The
+top's tree stage balances the port registers on the placement estimate,
+and on the routed top the output data registers are clocked up to 72.3 ps
+after the mean at SS before the ECO; the top's ECO ends with swaps of
+clock-path cells to SLVT (14 in run 35), after which the top reads port
+skew 45.2 ps at SS against 61.0 ps, setup +20.7 ps at SS and hold +4.8 ps
+at FF (+8.2 ps before the swaps). At the speed-bin period the top reads -9.9 ps over 4 endpoints, and round 1 meets it with 7 threshold swaps (0.01% of the instances). Its thinnest margins: flat setup at 1176.5 ps +2.7 ps at SS, flat hold +4.1 ps at FF, the top's hold +4.8 ps at FF and the bank's +4.2 ps, the top's setup +5.0 ps at 1176.5 ps after its round 1, and the bank's setup +6.8 ps at 1219.5 ps (run 35).
+The bank fills 64.7% of its locked outline once placed (53% in the plan),
+and it loses 54.9 ps of setup from its global route to the routed database
+before its ECO. The top's hold repair after the tree needs 9,940 buffers
+on the bank's views, beyond the resizer's default cap of 20% of the
+instances, which stands at 25%. At 56 entries a held cycle stays possible:
+the bank cycle model holds in 3 of 100,000 runs, about one peak stream in
+4,000, and the 12-cycle limit leaves room for one held cycle per bank.
 
 Release 1.0 has no open sign-off item: run 27 gave SIGNOFF PASS for both
 levels in both revisions, and every own check passed. The items that earlier

@@ -516,3 +516,25 @@ ps, areas in um² of the core.
      - 0
      - 0 router (as run 33)
      - die 152,670; cells 9,163 um² at sign-off
+   * - 35
+     - ``mf_bank``
+     - e833d45
+     - whole sign-off from a clean checkout, repeating run 32 stage for stage: ``mf_bank`` SIGNOFF PASS; speed-bin round 1, 152 swaps (0.41%): ``mf_bank_eco`` SIGNOFF PASS
+     - +6.8 at sign-off
+     - -36.2 routed (127 endpoints); +5.4 after round 1
+     - -1,460.9 routed; 0 after round 1
+     - +4.2 at FF at sign-off
+     - 0
+     - 0 router (8 passes, 30 min 57 s)
+     - cells 7,101 um²
+   * - 35
+     - ``charcoal_mf``
+     - e833d45
+     - whole sign-off from a clean checkout (5 h 55 min 47 s in all, 27 steps passed): top ECO with 14 port-skew swaps; ``charcoal_mf`` SIGNOFF PASS (port skew 45.2 against 61.0 at SS, clock slew 53.4 at TT); speed-bin round 1, 7 swaps (0.01%): ``charcoal_mf_eco`` SIGNOFF PASS; all four recorded
+     - +20.7 at sign-off
+     - -9.9 routed (4 endpoints); +5.0 after round 1
+     - -29.6 routed; 0 after round 1
+     - +4.8 at FF, +22.3 at SS at sign-off
+     - 0
+     - 0 router (6 passes, 54 min 24 s)
+     - die 152,670; cells 9,175 um² at sign-off

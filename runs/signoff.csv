@@ -2,36 +2,36 @@ name,figure,value
 charcoal_mf,bench_latency_cycles,11
 charcoal_mf,bench_peak_positions_per_cycle,8
 charcoal_mf,bench_workload_positions_per_cycle,4.643
-charcoal_mf,cell_area_um2,9163.03
+charcoal_mf,cell_area_um2,9174.7
 charcoal_mf,core_area_um2,147818
 charcoal_mf,die_area_um2,152670
 charcoal_mf,excepted_endpoints,4
 charcoal_mf,exceptions,8
-charcoal_mf,hold_slack_ns,0.004373
+charcoal_mf,hold_slack_ns,0.004843
 charcoal_mf,max_delays_ns,0.7
 charcoal_mf,period_ns,1.2195
-charcoal_mf,power_mw,157.788
-charcoal_mf,setup_slack_ns,0.017513
+charcoal_mf,power_mw,157.804
+charcoal_mf,setup_slack_ns,0.020659
 charcoal_mf,synth_cells,40870
 charcoal_mf,timed_endpoints,47674
-charcoal_mf,wire_length_um,617374
+charcoal_mf,wire_length_um,617730
 charcoal_mf_eco,bench_latency_cycles,11
 charcoal_mf_eco,bench_peak_positions_per_cycle,8
 charcoal_mf_eco,bench_workload_positions_per_cycle,4.643
-charcoal_mf_eco,cell_area_um2,9163.03
+charcoal_mf_eco,cell_area_um2,9174.7
 charcoal_mf_eco,core_area_um2,147818
 charcoal_mf_eco,die_area_um2,152670
 charcoal_mf_eco,excepted_endpoints,4
 charcoal_mf_eco,exceptions,8
-charcoal_mf_eco,hold_slack_ns,0.004373
+charcoal_mf_eco,hold_slack_ns,0.004843
 charcoal_mf_eco,max_delays_ns,0.7
 charcoal_mf_eco,period_ns,1.1765
-charcoal_mf_eco,power_mw,161.834
-charcoal_mf_eco,setup_slack_ns,0.019542
+charcoal_mf_eco,power_mw,161.85
+charcoal_mf_eco,setup_slack_ns,0.005039
 charcoal_mf_eco,synth_cells,40870
 charcoal_mf_eco,timed_endpoints,47674
-charcoal_mf_eco,touched_pct,0.0186916
-charcoal_mf_eco,wire_length_um,617374
+charcoal_mf_eco,touched_pct,0.0118624
+charcoal_mf_eco,wire_length_um,617730
 mf_bank,bench_latency_cycles,11
 mf_bank,bench_peak_positions_per_cycle,8
 mf_bank,bench_workload_positions_per_cycle,4.643

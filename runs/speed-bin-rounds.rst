@@ -169,14 +169,17 @@ What failed
 No round failed. Hold at SS at the top stays +3.0 ps, the figure of the
 frozen database; no round changed a clock tree.
 
-Rounds on the present design (runs 32 and 34)
----------------------------------------------
+Rounds on the present design (run 35)
+-------------------------------------
 
 The writeback queue of 56 entries changed the frozen netlist, and the rounds
-ran again on run 32's routed bank (commit 4a83e68, ``make
-speedbin-bank-final NUM_CORES=1``, then ``make speedbin-bank-views``):
+ran again on the routed databases of run 35, one ``make signoff
+NUM_CORES=14 SIGNOFF_ARGS=--record`` from a clean checkout at commit
+e833d45 (steps ``bank speed-bin ECO``, ``make speedbin-bank-final`` and
+``make speedbin-bank-views``, 23 min 37 s, and ``top speed-bin ECO``,
+``make speedbin-top-final``, 19 min 36 s, on 14 threads each):
 
-.. list-table:: Speed-bin ECO rounds on the bank, run 32, commit 4a83e68
+.. list-table:: Speed-bin ECO rounds on the bank, run 35, commit e833d45
    :header-rows: 1
 
    * - level
@@ -208,16 +211,15 @@ speedbin-bank-final NUM_CORES=1``, then ``make speedbin-bank-views``):
      - 0, 152, 0
      - 0.41%
 
-``mf_bank_eco`` gave SIGNOFF PASS on round 2's database (29 passed): setup
-+5.4 ps at SS, hold +4.2 ps at FF at 1176.5 ps, 0.41% of the instances
-touched (run 32).
+These are run 32's figures, whose routed bank run 35 repeats.
+``mf_bank_eco`` gave SIGNOFF PASS on round 2's database (29 passed, 11 min
+3 s on 12 threads): setup +5.4 ps at SS, hold +4.2 ps at FF at 1176.5 ps,
+0.41% of the instances touched.
 
-The top's rounds ran on run 34's routed top (commit 6b86e72, the top's ECO
-with its port-skew swaps) on the views of the bank's last round, as the
-step ``top speed-bin ECO`` of ``make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`` (``make speedbin-top-final``):
+The top's rounds ran on run 35's routed top, the top's ECO with its 14
+port-skew swaps included, on the views of the bank's last round:
 
-.. list-table:: Speed-bin ECO rounds on the top, run 34, commit 6b86e72
+.. list-table:: Speed-bin ECO rounds on the top, run 35, commit e833d45
    :header-rows: 1
 
    * - level
@@ -229,29 +231,29 @@ SIGNOFF_ARGS=--record`` (``make speedbin-top-final``):
      - share of instances
    * - ``charcoal_mf``
      - 0 (routed database)
-     - -8.0, 2 endpoints
-     - -9.4
-     - +4.4
+     - -9.9, 4 endpoints
+     - -29.6
+     - +4.8
      - 0, 0, 0
-     - 0 of 58,850
+     - 0 of 59,010
    * - ``charcoal_mf``
      - 1 (threshold swaps)
-     - +19.5
+     - +5.0
      - 0
-     - +4.4
-     - 0, 11, 0
-     - 0.02%, SLVT 0.04% of standard cells
+     - +4.8
+     - 0, 7, 0
+     - 0.01%, SLVT 0.04% of standard cells
    * - ``charcoal_mf``
      - 2 (sizing and buffers)
      - nothing to repair
      - 0
-     - +4.4
-     - 0, 11, 0
-     - 0.02%
+     - +4.8
+     - 0, 7, 0
+     - 0.01%
 
-Hold is read at FF and setup at SS, in the functional mode; the shift mode
-passed in every round (round 0: setup +318.3 ps, hold +19.2 ps at FF).
-``charcoal_mf_eco`` gave SIGNOFF PASS on round 2's database (30 passed,
-41 min 56 s on 11 threads): setup +19.5 ps at SS and hold +4.4 ps at FF at
-1176.5 ps, 0.02% of the instances touched, port skew 47.2 ps at FF against
-58.8 ps, clock slew 53.1 ps at TT and 161.8 mW (run 34).
+Round 0 failed on three paths from ``u_beat_queue.read_index[0]`` into the
+output stage's data registers (-9.9 ps to -7.8 ps) and on ``scan_in[2]``
+into ``u_bank_1`` (-4.0 ps). Hold is read at FF and setup at SS, in the functional mode; the
+shift mode passed in every round (round 0: setup +318.5 ps, hold +19.2 ps
+at FF). ``charcoal_mf_eco`` gave SIGNOFF PASS on round 2's database
+(30 passed, 30 min 15 s on 11 threads): setup +5.0 ps at SS and hold +4.8 ps at FF at 1176.5 ps, 0.01% of the instances touched, port skew 45.2 ps at SS and 47.1 ps at FF against 58.8 ps, clock slew 53.4 ps at TT, IR drop 1.59% and 161.9 mW (run 35).

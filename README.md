@@ -17,18 +17,17 @@ for the bank `mf_bank` and the top `charcoal_mf` at 0.82 GHz (1219.5 ps) and,
 after two ECO rounds on the frozen routed databases, for their speed-bin
 revisions `mf_bank_eco` and `charcoal_mf_eco` at 0.85 GHz (1176.5 ps).
 
-The present main is not signed off. Its bank's writeback queue has 56
-entries (32 in release 1.0), so that a bank offered one operation per cycle
-keeps the peak rate and the latency on random streams. A design is signed
-off when one `make signoff` from a clean checkout gives SIGNOFF PASS at every
-level in both revisions and every own check passes, and no such run has been
-made on this RTL: the bank laid out in run 32 and the top laid out on that
-bank in runs 33 and 34 gave SIGNOFF PASS as `mf_bank` and `charcoal_mf`, and
-their speed-bin rounds as `mf_bank_eco` and `charcoal_mf_eco`, in runs made
-step by step in one build folder, and the top's port-skew swaps at the end of
-its ECO stage have not been built from a clean checkout. Figures below that
-name run 27 are those of release 1.0. Known misses and weaknesses are in the
-Status section below and in *Charcoal-MF Integration*, section Known misses.
+The present main is signed off at both levels in both revisions. Its
+bank's writeback queue has 56 entries (32 in release 1.0), so that a bank
+offered one operation per cycle keeps the peak rate and the latency on
+random streams. Run 35, one `make signoff` from a clean checkout at commit
+e833d45, gave SIGNOFF PASS for `mf_bank` and `charcoal_mf` at 1219.5 ps and,
+after the speed-bin rounds on their routed databases, for `mf_bank_eco` and
+`charcoal_mf_eco` at 1176.5 ps, and every own check passed. The run took
+5 h 55 min 47 s on 14 threads, within the 6 h target by 4 min. Figures below
+that name run 27 are those of release 1.0. Known misses and weaknesses are in
+the Status section below and in *Charcoal-MF Integration*, section Known
+misses.
 
 ## Targets and results
 
@@ -39,37 +38,37 @@ Status section below and in *Charcoal-MF Integration*, section Known misses.
 | latency, key to candidates | at most 12 cycles in every stream | 11, the largest of the peak run's 16 streams and of seeds 1 to 200 | bench `test=peak` and `scripts/peak_sweep.sh`, run 30, commit 7e2ac0d |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | run 12 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30, 18 of 20 in control logic; bank 30 of 30, 18 of 20 | runs 23 and 27 |
-| bank setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +17.6 ps at sign-off and on the routed database, +64.1 ps at global route (run 27, commit e053aff); present main: +6.8 ps at sign-off and routed after the ECO, +18.4 ps at global route | run 32, commit 4a83e68 |
-| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -25.4 ps, TNS -387.2 ps, 24 endpoints on the frozen database; +6.9 ps after 3 threshold swaps in round 1 (0.01% of 30,038 instances) (run 27, commit e053aff); present main: -36.2 ps, TNS -1,460.9 ps, 127 endpoints on the routed bank; +5.4 ps after 152 threshold swaps in round 1 (0.41% of 36,767 instances) | run 32, commit 4a83e68 |
-| bank hold | no violation | release 1.0: +6.0 ps at sign-off, after 14 hold swaps (run 27); present main: +4.2 ps at FF at sign-off, after 13 hold swaps | run 32 |
-| bank clock slew at TT | at most 60 ps | release 1.0: 43.8 ps (107.0 ps in run 19) (run 27); present main: 55.9 ps at sign-off after one clock gate's SLVT swap in the ECO (60.3 ps before it) | run 32 |
-| bank slew at SS | at most 320 ps | none over in the present main (run 32), after a second slew repair at global route; 9 pins over in run 31 and 29 in run 30; none over in release 1.0 | run 32 |
-| bank detailed route | at most 1 h on 14 threads | 49 min 55 s on 8 threads beside a top on 6 (run 32); 31 min 33 s on 14 threads (run 31); 18 min 58 s in release 1.0 (run 27); 2 h 4 min in run 19 | runs 31 and 32 |
-| top setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +20.9 ps at sign-off, +19.8 ps on the routed database (run 27, commit e053aff); present main: +17.5 ps at sign-off | run 34, commit 6b86e72 |
-| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -4.9 ps, TNS -7.7 ps, 2 endpoints on the frozen database; +6.5 ps after 3 threshold swaps in round 1 (0.01% of 58,766 instances) (run 27, commit e053aff); present main: -8.0 ps, TNS -9.4 ps, 2 endpoints on the routed top; +19.5 ps after 11 threshold swaps in round 1 (0.02% of 58,850 instances) | run 34, commit 6b86e72 |
-| top hold | no violation | release 1.0: +3.0 ps at SS and +8.2 ps at FF at sign-off (run 27); present main: +22.7 ps at SS and +4.4 ps at FF at sign-off | run 34 |
-| top slew at SS | at most 320 ps | no pin over in release 1.0 (run 27) and in the present main (run 34); 19 pins, 454.5 ps in run 19 | runs 27 and 34 |
-| flat timing, both levels | no violation | release 1.0: func: setup +19.0 ps and hold +3.4 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS, +9.0 ps at FF; at 1176.5 ps setup +7.5 ps, hold +3.4 ps at SS and +5.9 ps at FF (run 27); present main: func: setup +6.7 ps and hold +21.4 ps at SS, hold +4.1 ps at FF; shift: hold +35.9 ps at SS, +4.1 ps at FF; at 1176.5 ps setup +2.7 ps, hold +21.4 ps at SS and +4.1 ps at FF | run 34 |
+| bank setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +17.6 ps at sign-off and on the routed database, +64.1 ps at global route (run 27, commit e053aff); present main: +6.8 ps at sign-off and routed after the ECO; +18.4 ps at global route in run 32, whose global route run 35 repeats | run 35, commit e833d45 |
+| bank setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -25.4 ps, TNS -387.2 ps, 24 endpoints on the frozen database; +6.9 ps after 3 threshold swaps in round 1 (0.01% of 30,038 instances) (run 27, commit e053aff); present main: -36.2 ps, TNS -1,460.9 ps, 127 endpoints on the routed bank; +5.4 ps after 152 threshold swaps in round 1 (0.41% of 36,767 instances) | run 35, commit e833d45 |
+| bank hold | no violation | release 1.0: +6.0 ps at sign-off, after 14 hold swaps (run 27); present main: +4.2 ps at FF at sign-off, after 13 hold swaps | run 35 |
+| bank clock slew at TT | at most 60 ps | release 1.0: 43.8 ps (107.0 ps in run 19) (run 27); present main: 55.9 ps at sign-off after one clock gate's SLVT swap in the ECO (60.3 ps before it) | run 35 |
+| bank slew at SS | at most 320 ps | no pin over in the present main (run 35, worst 272.7 ps) and in release 1.0 (run 27) | runs 27 and 35 |
+| bank detailed route | at most 1 h on 14 threads | 30 min 57 s on 14 threads (run 35); 18 min 58 s in release 1.0 (run 27); 2 h 4 min in run 19 | run 35 |
+| top setup at SS, 1219.5 ps | WNS at least 0 | release 1.0: +20.9 ps at sign-off, +19.8 ps on the routed database (run 27, commit e053aff); present main: +20.7 ps at sign-off and on the routed database after the ECO | run 35, commit e833d45 |
+| top setup at SS, 1176.5 ps (ECO period) | WNS at least 0 after the ECO | release 1.0: -4.9 ps, TNS -7.7 ps, 2 endpoints on the frozen database; +6.5 ps after 3 threshold swaps in round 1 (0.01% of 58,766 instances) (run 27, commit e053aff); present main: -9.9 ps, TNS -29.6 ps, 4 endpoints on the routed top; +5.0 ps after 7 threshold swaps in round 1 (0.01% of 59,010 instances) | run 35, commit e833d45 |
+| top hold | no violation | release 1.0: +3.0 ps at SS and +8.2 ps at FF at sign-off (run 27); present main: +22.3 ps at SS and +4.8 ps at FF at sign-off | run 35 |
+| top slew at SS | at most 320 ps | no pin over in release 1.0 (run 27) and in the present main (run 35, worst 252.8 ps); 19 pins, 454.5 ps in run 19 | runs 27 and 35 |
+| flat timing, both levels | no violation | release 1.0: func: setup +19.0 ps and hold +3.4 ps at SS, hold +5.9 ps at FF; shift: hold +31.9 ps at SS, +9.0 ps at FF; at 1176.5 ps setup +7.5 ps, hold +3.4 ps at SS and +5.9 ps at FF (run 27); present main: func: setup +6.7 ps and hold +21.4 ps at SS, hold +4.1 ps at FF; shift: hold +35.9 ps at SS, +4.1 ps at FF; at 1176.5 ps setup +2.7 ps, hold +21.4 ps at SS and +4.1 ps at FF | run 35 |
 | bank partition utilization | 53% | missed: 64.7% placed with scan (9,092 um²), in the locked outline (65.0% in run 29; 53.1% with 32 writeback entries, run 10); CI's floorplan check reports it as a listed miss and fails above 66% | run 30 |
 | plain top channels | at most 12 um | 10.5 um (11.4 um east strip) | run 16, top floorplan check |
 | M7 kept for the network-on-chip | one third of the tracks, no signal in a band | 2,048 of 6,144 tracks; no signal wire on M7 in a band | run 16 |
-| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | release 1.0: 0% at both levels in the base revision, 0.01% at both levels after the ECO (run 27); present main: bank one SLVT clock gate (run 32), top 12 SLVT clock cells (0.02%, run 34) in the base revision; after the speed-bin rounds bank 0.42%, top 0.04% | runs 27, 32 and 34 |
+| SLVT share of cells | at most 20% in the base revision, 32% after the ECO | release 1.0: 0% at both levels in the base revision, 0.01% at both levels after the ECO (run 27); present main: bank one SLVT clock gate, top 14 SLVT clock cells (0.02%) in the base revision; after the speed-bin rounds bank 0.42%, top 0.04% | runs 27 and 35 |
 | bank cells | about 24,000 | 30,507 at synthesis with 56 writeback entries and the row register (30,173 without it, run 29; 25,073 with 32 entries, run 10) | run 30 |
 | top cells of its own | about 17,000 (corrected to about 41,000 by unit in the specification) | 40,870 at synthesis | runs 16 and 17 |
-| static IR drop in a bank | at most 1.0% | 0.30% (release 1.0, run 27; 0.30% in run 32) | runs 27 and 32 |
-| bank power, workload at TT | | release 1.0: 15.9 mW (16.3 mW in the speed-bin revision) (run 27); present main: 18.2 mW | runs 27 and 32 |
-| top power, workload at TT | | release 1.0: 139.3 mW (run 27); present main: 157.8 mW, of which 146.0 mW in the eight banks | run 34 |
-| routing and layout decks | no violation | none at either level; deck and LVS pass at both levels (release 1.0, run 27; present main, runs 32 and 34) | runs 27, 32 and 34 |
-| static IR drop at the top | at most 2.0% | release 1.0: 1.36% (run 27); present main: 1.56%, fed at the bump positions | run 34 |
-| clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | release 1.0: clock slew 39.0 ps at TT; port skew 55.9 ps at SS against 61.0 ps (58.8 ps in the revision) (run 27, commit e053aff); present main: clock slew 53.1 ps at TT; port skew 44.3 ps at SS, 45.5 ps at TT and 47.2 ps at FF, 0 of 854 port registers over, after 12 clock-path swaps in the top's ECO (68.8 ps at SS in run 33); in the speed-bin revision 47.2 ps at FF against 58.8 ps | run 34, commit 6b86e72 |
-| scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch (release 1.0, run 27; present main, run 34) | runs 27 and 34 |
-| `make signoff` from a clean checkout | at most 6 h | release 1.0: 5 h 0 min 21 s on 14 threads, CI beside it on one for its first 50 min (5 h 16 min 48 s in run 26); not run on the present main | run 27 |
-| sign-off | SIGNOFF PASS at both levels, both revisions | release 1.0: `mf_bank`, `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` SIGNOFF PASS (run 27, commit e053aff); present main: not signed off, no `make signoff` from a clean checkout; in runs made step by step `mf_bank` and `mf_bank_eco` SIGNOFF PASS (run 32, and again in run 34's `make signoff`), `charcoal_mf` and `charcoal_mf_eco` SIGNOFF PASS (run 34), all recorded | runs 27, 32 and 34 |
+| static IR drop in a bank | at most 1.0% | 0.30% (release 1.0, run 27, and present main, run 35) | runs 27 and 35 |
+| bank power, workload at TT | | release 1.0: 15.9 mW (16.3 mW in the speed-bin revision) (run 27); present main: 18.2 mW | runs 27 and 35 |
+| top power, workload at TT | | release 1.0: 139.3 mW (run 27); present main: 157.8 mW, of which 146.0 mW in the eight banks (161.9 mW in the speed-bin revision) | run 35 |
+| routing and layout decks | no violation | none at either level; deck and LVS pass at both levels (release 1.0, run 27; present main, run 35) | runs 27 and 35 |
+| static IR drop at the top | at most 2.0% | release 1.0: 1.36% (run 27); present main: 1.56%, fed at the bump positions | run 35 |
+| clock slew and port skew at the top | at most 60 ps at TT, 5% of the period | release 1.0: clock slew 39.0 ps at TT; port skew 55.9 ps at SS against 61.0 ps (58.8 ps in the revision) (run 27, commit e053aff); present main: clock slew 53.4 ps at TT; port skew 45.2 ps at SS, 45.8 ps at TT and 47.1 ps at FF, 0 of 854 port registers over, after 14 clock-path swaps in the top's ECO; in the speed-bin revision 47.1 ps at FF against 58.8 ps | run 35, commit e833d45 |
+| scan shift through every chain | every bit through | 2 bank chains and 20 top chains, no mismatch (release 1.0, run 27; present main, run 35) | runs 27 and 35 |
+| `make signoff` from a clean checkout | at most 6 h | present main: 5 h 55 min 47 s on 14 threads, CI beside it on one thread for its second hour (run 35, commit e833d45); release 1.0: 5 h 0 min 21 s on 14 threads (run 27) | runs 27 and 35 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | present main: `mf_bank`, `charcoal_mf`, `mf_bank_eco` and `charcoal_mf_eco` SIGNOFF PASS in one `make signoff` from a clean checkout, recorded (run 35, commit e833d45); release 1.0: the same (run 27, commit e053aff) | runs 27 and 35 |
 
 The bench figures come from `signoff run signoff/charcoal_mf.toml --only bench`.
 Each run is listed in `runs/runs.rst` with its record. The placed and routed
-pictures of both levels are in `doc/images`. The bank's pictures are those
-of runs 30 (placed) and 32 (routed), and the top's routed picture that of run 34, written by
+pictures of both levels are in `doc/images`. The bank's placed picture is that
+of run 30, and the routed pictures of both levels those of run 35, written by
 `flow/mf_bank/routed_image.py` (`make final-bank` and `make final-top`); the
 bank's placed picture is written by `flow/mf_bank/layout_image.py`
 (`make place-bank`), and the top's placed picture is an earlier run's.
@@ -88,10 +87,9 @@ revisions; its speed-bin rounds on that run's routed databases are recorded in
 `runs/speed-bin-rounds.rst`. The netlist frozen there changed once, for the
 bank's writeback queue (56 entries), with the outlines, partition pins and
 macro placement kept. Both levels are laid out again from that change, and
-the speed-bin rounds run again on the new routed databases (runs 29 to 34:
-the bank is routed in runs 30 to 32, and its sign-off and speed-bin rounds
-are those of run 32; the top is routed in run 33, and its ECO with the
-port-skew swaps, sign-off and speed-bin rounds are those of run 34). The ECO
+the speed-bin rounds run again on the new routed databases, in run 35 (one
+`make signoff` from a clean checkout at commit e833d45), whose rounds are
+recorded in `runs/speed-bin-rounds.rst`. The ECO
 scripts in `eco/` and the flow's ECO stages find their changes on whatever
 routed database they are given, so none is tied to release 1.0's databases;
 each round is recorded with the run that made it.
@@ -143,7 +141,10 @@ CI (`.ci/run`, which calls `make ci`) took 29 min 9 s on two threads at
 commit af97c66 with an empty home folder, and 50 min 2 s on one thread at
 commit e053aff (5 passed, 0 failed), from a fresh clone with an empty home
 folder, beside the closing run of run 27 on the other 14 threads, and
-25 min 40 s on four threads at commit 4eb274c (5 passed, 0 failed).
+25 min 40 s on four threads at commit 4eb274c (5 passed, 0 failed), and
+59 min 30 s on one thread at commit e483e60 (5 passed, 0 failed), from a
+fresh clone with an empty home folder, beside run 35 on the other 14
+threads.
 
 `build/` holds every result. It may be a link to a cache folder, and a stage is
 redone when the content of its inputs changes.
@@ -180,35 +181,35 @@ write data and the drain candidate free of the compares (run 30). The bench
 passes every run, and its peak run passes on all 16 streams and on every
 stream of seeds 1 to 200 (`scripts/peak_sweep.sh`, run 30); the bank's RTL
 held in none of 60,000 random runs (`model/bank_hold_rate.sh`, run 30; none
-of 150,000 before the row register, run 29). The bank laid out from it (run
-32) and the top laid out on that bank (runs 33 and 34, the top's ECO ending
-in port-skew swaps) gave SIGNOFF PASS in both revisions in runs made step
-by step in one build folder. The present main is not signed off until one
-`make signoff` from a clean checkout passes.
+of 150,000 before the row register, run 29). Run 35, one `make signoff`
+from a clean checkout at commit e833d45, laid out both levels from it, the top's ECO
+with its port-skew swaps included, and gave SIGNOFF PASS at both levels in
+both revisions, with every own check passing, in 5 h 55 min 47 s.
 
 Open:
 
-- No `make signoff` from a clean checkout has been run on this RTL: the four
-  SIGNOFF PASS of the present main come from runs 32 and 34, made step by
-  step in one build folder, and the release run of release 1.0 (run 27) is
-  the last whole one.
+- `make signoff` from a clean checkout takes 5 h 55 min 47 s against its
+  6 h target (run 35; 5 h 0 min 21 s in release 1.0): each level takes
+  about 1 h 55 min to GDS, the bank's clock tree 52 min of it, and the step
+  plan starts the top's flow after the bank's sign-off and the speed-bin
+  steps after the top's sign-off, on the threads that those leave free.
 - The top's port skew rests on an ECO: the tree stage balances the port
-  registers on the placement estimate, and on run 32's bank it fed 22 leaves
-  of the output data subtree from its root buffer, whose slew then delayed
-  the leaves left below (run 33: 68.8 ps at SS against 61.0 ps). The top's
-  ECO stage swaps 12 clock-path cells to SLVT and reads 44.3 ps at SS in
-  sign-off (run 34); the tree stage's balancing is not changed. The swaps
-  cost 3.4 ps of hold at FF (+4.4 ps at sign-off).
+  registers on the placement estimate, and on the present bank the routed
+  top clocks the output data registers up to 72.3 ps after the mean at SS
+  before the ECO (run 35). The top's ECO stage swaps 14 clock-path cells to
+  SLVT and reads 45.2 ps at SS in sign-off (run 35); the tree stage's
+  balancing is not changed. The swaps cost 3.4 ps of hold at FF (+4.8 ps at
+  sign-off).
 - The ECO's first session (`flow/mf_bank/eco.tcl`, shared by both levels)
   sources the SDC before it reads the extraction, so its port budgets count
-  from a register chosen on unloaded wires: on the top it reads -19.3 ps of
-  setup where sign-off reads +17.5 ps (run 34), and its figures on port
+  from a register chosen on unloaded wires: on the top it reads -15.3 ps of
+  setup where sign-off reads +20.7 ps (run 35), and its figures on port
   paths are off by that much. The port-skew sessions read the extraction
   first.
 - The bank's clock-slew margin is thin: one writeback clock-gate copy (8
-  registers over 20 um) read 60.3 ps at TT before the ECO's SLVT swap and
-  55.9 ps after it, and run 31, from the same tree, read 57.7 ps. The swap
-  is an ECO remedy; the tree's copies are not sized for it.
+  registers over 20 um) reads 60.3 ps at TT before the ECO's SLVT swap and
+  55.9 ps after it (run 35). The swap is an ECO remedy; the tree's copies
+  are not sized for it.
 - A held cycle stays possible at 56 entries: the bank cycle model holds in 3
   of 100,000 runs, about one stream of eight banks in 4,000, and the latency
   limit leaves room for one held cycle per bank.
@@ -218,18 +219,16 @@ Open:
   reports the figure as a listed miss and fails when it rises above 66% or
   meets the target again.
 - The bank loses 54.9 ps of setup from global route to the routed database
-  before its ECO in run 32 (53.4 ps in run 30, 46.5 ps in release 1.0, run
-  27; target about 20 ps). Run 28
-  traced release 1.0's loss to the
-  estimate's layer capacitance over the whole bank (extraction 10.7% above it
-  on nets of 10 um or more, M2 read at 0.111 fF/um against 0.211 fitted), not
-  to vias; timed with the fitted values, release 1.0's global routes read
-  +1.5 ps against +17.6 ps routed. The fit is not applied.
-- The top's hold repair at 20 ps of margin adds about 9,650 buffers (release
-  1.0), up to 17 on one input wire, and lengthens its tree stage and
-  detailed route. On run 32's bank views it stopped on the resizer's cap of
-  20% of the instances after 9,803 buffers; the cap is now 25% (commit
-  2d003ee).
+  before its ECO (runs 32 and 35; 46.5 ps in release 1.0, run 27; target
+  about 20 ps). Run 28 traced release 1.0's loss to the estimate's layer
+  capacitance over the whole bank (extraction 10.7% above it on nets of 10 um
+  or more, M2 read at 0.111 fF/um against 0.211 fitted), not to vias; timed
+  with the fitted values, release 1.0's global routes read +1.5 ps against
+  +17.6 ps routed. The fit is not applied.
+- The top's hold repair at 20 ps of margin adds 9,940 buffers on the
+  present bank's views (run 35; about 9,650 in release 1.0), up to 17 on one
+  input wire, and lengthens its tree stage and detailed route; the
+  resizer's cap on it stands at 25% of the instances (commit 2d003ee).
 - The hash takes a key's bank bits almost only from its three low bytes, so the
   fourth byte moves a key among one or two banks at most. The rates are met;
   `model/bank_spread.py` measures the spread (*Charcoal-MF Integration*,
